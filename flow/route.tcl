@@ -46,9 +46,11 @@ timing_summary "global route repaired" $reports/route_timing.txt
 write_guides [file dirname $::env(ROUTE_DB)]/6_route.guide
 
 # Detailed routing is only worth its hour when global routing is near closure: stop here when
-# setup at the slow corner misses by more than 25 ps. A first pass that must reach the GDS
-# whatever its slack lowers the floor through ROUTE_SETUP_FLOOR_PS.
-set setup_floor_ps -25.0
+# setup at the slow corner misses by more than 50 ps. The estimate now carries the extracted
+# capacitance, so it reads what sign-off reads, and the ECO stage took full-4 from -36.5 to
+# -13.2 ps after extraction. A first pass that must reach the GDS whatever its slack lowers the
+# floor through ROUTE_SETUP_FLOOR_PS.
+set setup_floor_ps -50.0
 if {[info exists ::env(ROUTE_SETUP_FLOOR_PS)]} {
   set setup_floor_ps $::env(ROUTE_SETUP_FLOOR_PS)
 }

@@ -132,6 +132,93 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
+# useful skew
+# Where sizing leaves setup misses, the missed registers get their clock later through a delay
+# cell on their leaf net, when every path that they launch has room for it and their hold at FF
+# stays met. In full-4b the six endpoints left after sizing were receive control registers whose
+# own paths had 224 ps or more to spare, with their clock 46 ps behind the launch's under the 5%
+# OCV. Their gate's whole group could not move, since other registers in it launch paths with
+# 15 ps to spare. The delays at SS of each cell come from the balancing step of the tree.
+set skew_cells {
+  BUFx2_ASAP7_75t_L 22
+  HB1xp67_ASAP7_75t_L 38
+  HB2xp67_ASAP7_75t_L 50
+}
+set skew_margin 5.0
+
+proc worst_slack_ps {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# missed registers by leaf net
+set misses {}
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max 0] {
+  lappend misses [sta::get_full_name [$end pin]] [sta::sta_to_db_inst [[$end pin] instance]] \
+    [sta::time_sta_ui [$end slack]]
+}
+set leaves [dict create]
+foreach {pin inst slack} $misses {
+  set clock_pin NULL
+  if {$inst ne "NULL"} {
+    set clock_pin [$inst findITerm CLK]
+  }
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    puts [format "eco: useful skew: %s (%.1f ps) is no register input" $pin $slack]
+    continue
+  }
+  dict lappend leaves [[$clock_pin getNet] getName] $inst $slack
+}
+
+set skew_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {leaf registers} $leaves {
+  set worst 0.0
+  set launch 1e6
+  set hold 1e6
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach {inst slack} $registers {
+    set name [$inst getName]
+    set worst [expr {min($worst, $slack)}]
+    set launch [expr {min($launch, [worst_slack_ps -path_delay max -scenes slow -from [get_pins $name/CLK]])}]
+    set hold [expr {min($hold, [worst_slack_ps -path_delay min -scenes fast -to [get_cells $name]])}]
+    lappend pins [get_pins $name/CLK]
+    lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / ([llength $registers] / 2)}]
+    set y [expr {$y + $pin_y / double($dbu) / ([llength $registers] / 2)}]
+  }
+  set choice ""
+  dict for {cell delay} $skew_cells {
+    if {$choice eq "" && $delay >= $skew_margin - $worst} {
+      set choice $cell
+      set choice_delay $delay
+    }
+  }
+  set summary [format "eco: useful skew on %s: %d registers, worst capture %.1f ps, launch %.1f ps, hold at FF %.1f ps" \
+    $leaf [llength $pins] $worst $launch $hold]
+  # At FF a delay cell gives about half its delay at SS.
+  if {$choice eq "" || $launch - $choice_delay < $skew_margin
+      || $hold - $choice_delay / 2.0 < $skew_margin} {
+    puts "$summary; left as it is"
+    continue
+  }
+  set name useful_skew_$skew_buffers
+  insert_buffer -buffer_cell $choice -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  [[[lindex $registers 0] findITerm CLK] getNet] setSigType CLOCK
+  set_dont_touch [get_cells $name]
+  lappend clock_cells $name
+  incr skew_buffers
+  puts "$summary; $choice inserted"
+}
+timing_summary "eco useful skew, $skew_buffers delay cells" $reports/eco_timing.txt
+
 # slew, load and fanout, then hold at FF
 # repair_design follows the setup passes, since the SPEF that they read again has none of its
 # new nets. It builds its buffer trees on the estimates' own source, so it goes back to

@@ -3,7 +3,7 @@ Project checks
 
 The ``signoff`` command covers function, timing, layout and physical verification. A few targets of the specification and a few properties of the netlist lie outside it, and the project checks them with short scripts of its own. Each script prints one result line with its figure and exits non-zero on a miss. It also exits non-zero when it cannot run, for example on a missing tool, file or report line, or on a time-out. Each check has a second make target that feeds it a bad input from ``tests/cases`` and passes only when the check fails on it with the expected message.
 
-The targets take ``BUILD`` (default ``build/veb``) and ``THREADS``, and they write their work files to ``$(BUILD)/checks``.
+The targets take ``BUILD`` (default ``build/veb``) and ``THREADS``, and they write their work files to ``$(BUILD)/checks``. The read-back of the hand-off abstracts reads only committed files.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +49,11 @@ The targets take ``BUILD`` (default ``build/veb``) and ``THREADS``, and they wri
      - at least 0 ps in every bank
      - ``make check-bank-slack``
      - ``make check-bank-slack-bad``: the functional SDC with 400 ps more setup uncertainty on ``clk`` (``bank_slack_tight.sdc``)
+   * - hand-off abstracts
+     - The committed ``views/veb.lef`` with ``views/veb_slow.lib``, then with ``views/veb_fast.lib``, in an empty top that holds ``veb`` alone, every port timed against the functional port budgets; the worst setup and hold slack of each interface group is reported (see Integration notes)
+     - the model reads, its pins are the LEF's, no port unconstrained
+     - ``make check-views``
+     - ``make check-views-bad``: the slow model without its output ``tx_hdr_ready`` (``views_cut_port.sed``)
 
 Simulation of netlists
 ----------------------

@@ -9,24 +9,100 @@ clocks.
 Views
 -----
 
-``make views`` builds every view from a clean checkout, after the flow to GDS.
+``make views`` writes every hand-off view to ``build/veb/views/``, from the finished flow (it runs
+the flow to GDS first when that is not built). ``make abstracts`` builds them and copies the LEF
+abstract and the two Liberty models to ``views/``, where they are committed; sign-off's ``rebuilt``
+check then holds the committed copies equal to the ones just built (the LEF word for word, Liberty
+figures within 1% or 0.5 ps). Layout, netlist, parasitics and databases are never committed.
 
-======================  =====================================  =========================================
-view                    file                                   made by
-======================  =====================================  =========================================
-layout                  ``build/veb/6_final.gds``              ``make finish``, the platform's layer map
-netlist                 ``build/veb/6_final.v``                ``make finish``
-parasitics              ``build/veb/6_final.spef``             ``make finish``, OpenRCX with the kit's rules
-constraints             ``build/veb/6_final.sdc``              ``make finish``, from the functional SDC
-abstract                ``build/veb/views/veb.lef``            ``make views``
-timing, slow            ``build/veb/views/veb_slow.lib``       ``make views``, SS corner alone
-timing, fast            ``build/veb/views/veb_fast.lib``       ``make views``, FF corner alone
-======================  =====================================  =========================================
+=======================  ============================  =======================================================
+view                     file in ``build/veb/views/``  made by ``make views``
+=======================  ============================  =======================================================
+layout                   ``veb.gds``                   copy of the finish stage's ``6_final.gds``
+netlist                  ``veb.v``                     copy of ``6_final.v``
+parasitics               ``veb.spef``                  copy of ``6_final.spef``, OpenRCX with the kit's rules
+constraints, functional  ``veb_func.sdc``              ``constraints/veb_func.sdc``, read on the final layout
+constraints, scan shift  ``veb_shift.sdc``             ``constraints/veb_shift.sdc``, read on the final layout
+abstract                 ``veb.lef``, committed        ``write_abstract_lef``, in the slow session
+timing, slow             ``veb_slow.lib``, committed   ``write_timing_model``, SS corner alone
+timing, fast             ``veb_fast.lib``, committed   ``write_timing_model``, FF corner alone
+=======================  ============================  =======================================================
 
-Each Liberty view is written in a session that loads only its own corner. With both corners
-loaded, the fast view would take the slow clock-to-output and hide hold misses at the chip level.
-The views are written from the functional SDC without its ``set_driving_cell`` lines, so that the
-driver of the clock port is not counted into every arc.
+The first line of each SDC, LEF and Liberty view names ``make views``. Each comes from an OpenROAD
+session of its own on ``6_final.odb`` with its parasitics, which loads one corner only
+(``flow/views.tcl``). With both corners loaded, the fast model would take the slow clock-to-output
+and hide hold misses at the chip level.
+
+- The SDC of each mode is the project's SDC as sign-off reads it, written out whole by
+  ``write_sdc`` at the slow corner. It needs no helper script: the port budgets name their reference
+  register (``u_rx_ingress.dst_entry[80]$_DFF_P_/CLK`` for ``clk`` and ``hrdata[13]$_SDFF_PN0_/CLK``
+  for ``hclk`` in run ``full-4b``). Read on the final database with its parasitics, the functional one
+  gives sign-off's worst slacks at SS (setup -13.2 ps, hold 36.2 ps). The shift one times as the
+  project's SDC does in OpenSTA, whose worst setup slack at SS (4,710.6 ps) is not sign-off's
+  (4,551.3 ps), most likely because OpenSTA passes no edge through a clock gate whose test enable is
+  held high and leaves its registers untimed, where sign-off times them.
+- The Liberty models are written from the functional SDC without its ``set_driving_cell`` lines, so
+  that the driver of the clock port is not counted into every arc. They carry no derate:
+  ``write_timing_model`` sets the SDC's derates aside, the 10% of the SRAM views included. The SRAMs
+  have typical views only, so the SRAM part of every figure is a typical one at both corners. Each
+  output has one clock-to-output table, the late one, which the chip's hold checks also read. The
+  models list ``VDD`` and ``VSS`` as inputs without arcs: connect them as supplies.
+- The library ``comment`` of each model gives the early and late arrival of the clock at the
+  reference registers of the port budgets, at that corner and without the clock port's driver:
+  ``clk`` 338.9 to 395.2 ps and ``hclk`` 104.2 to 124.4 ps at SS, 202.3 to 233.4 ps and 62.3 to
+  73.4 ps at FF. The chip's registers at the other end of a link must see their clock that long after
+  the block's clock pin (the late figure for setup, the early one for hold).
+
+Read-back of the abstracts
+--------------------------
+
+``make check-views`` (``scripts/views_readback.tcl``) reads the committed abstracts back in a fresh
+OpenROAD session, once for each model: the kit's technology LEF and its three cell LEFs,
+``views/veb.lef`` and one of ``views/veb_slow.lib`` and ``views/veb_fast.lib``. It writes a top with
+``veb`` as its only instance and every signal pin on a top port of the same name, and reads the
+functional SDC without its drivers, its SRAM derates and the sign-off helper. The clocks propagate
+from the block's pin through the model's clock tree arcs. The port budgets count from the reference
+arrival of the model's comment: the block's pin gets its clock that long before the ports, the late
+figure for setup and the early one for hold. The check fails if the model cannot be read, if its pins
+and the LEF's differ, or if a port is unconstrained; the clocks, ``scan_en`` and ``test_mode`` (held by
+case analysis) and the ports without function under ``[[allow]]`` in ``signoff/veb.toml`` are left out.
+``make check-views-bad`` feeds it the slow model without the output ``tx_hdr_ready``
+(``tests/cases/views_cut_port.sed``), on which it must fail.
+
+Worst slack of each interface group in ps, from the abstracts of run ``full-4b``:
+
+================  ====  ==========  =========  ==========  =========
+group             side  setup, SS   hold, SS   setup, FF   hold, FF
+================  ====  ==========  =========  ==========  =========
+transmit header   in    43.2        77.3       218.3       37.6
+transmit header   out   183.6       238.2      293.4       124.0
+receive header    in    38.5        82.4       204.8       41.7
+receive header    out   157.7       218.6      274.5       106.5
+decisions         out   0.3         202.7      228.7       95.0
+scan              in    131.9       70.1       260.5       41.7
+scan              out   43.0        231.4      204.2       126.8
+AHB-Lite          in    550.1       64.7       860.9       23.4
+AHB-Lite          out   976.9       94.1       1075.3      37.8
+core reset        in    (1073.2)    \-         (987.7)     \-
+================  ====  ==========  =========  ==========  =========
+
+These figures are estimates. Port by port against sign-off's on the full layout, at SS, the
+read-back gives inputs -16 to +46 ps of setup slack more (median +36) and +7 to +30 ps of hold slack
+more, and outputs 16 to 21 ps of setup slack less and 27 to 48 ps of hold slack more; at FF the
+differences are about half. The reasons:
+
+- No SI and no top-level wires: the top's ports join the block's pins directly, and no crosstalk is
+  computed.
+- No port drivers, and no derate inside the model: the SDC's 5% derate applies at the top to the
+  model's delay arcs, clock-to-output with the block's clock latency, and not to its setup and hold
+  arcs, which is most of the inputs' optimism.
+- One clock-to-output table, the late one, for hold as well: the outputs' hold figures are high.
+- Typical-only SRAM views, at both corners and without their 10% derate.
+- ``rst_n``, and ``hresetn`` into ``clk``, are bounded by ``set_max_delay -ignore_clock_latency``,
+  which a timing model cannot carry: the model's arc already takes off the register's clock latency,
+  and the top no longer counts the reference register's, so the core reset figure in brackets reads
+  about two clock arrivals high (sign-off: 281.1 ps at SS, 526.2 ps at FF). The AHB-Lite input figure
+  is ``htrans[1]``; sign-off's worst there is the ``hresetn`` bound (422.7 ps at SS).
 
 Outline and pins
 ----------------

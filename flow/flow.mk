@@ -1,4 +1,4 @@
-# Physical flow: make synth, floorplan, pdn, place, cts, route, eco, finish, views; make signoff
+# Physical flow: make synth, floorplan, pdn, place, cts, route, eco, finish, views, abstracts; make signoff
 
 BUILD ?= build/veb
 THREADS ?= 8
@@ -15,12 +15,14 @@ export PLATFORM_DIR THREADS DETAILED_ROUTE_THREADS DESIGN_TOP SDC_FUNC SDC_SHIFT
 export REPORT_DIR = $(BUILD)/reports
 VIEWS_DIR = $(BUILD)/views
 FINAL = $(BUILD)/6_final
+# hand-off views: layout, netlist, parasitics, an SDC a mode, the abstract and a timing model a corner
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .v .spef _func.sdc _shift.sdc .lef _slow.lib _fast.lib)
 export TMPDIR = /tmp
 
 OPENROAD = openroad -no_init -no_splash -exit
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route eco finish views signoff check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan pdn place cts route eco finish views abstracts signoff check-floorplan check-floorplan-bad \
 	placed-image routed-image FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -31,7 +33,7 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/6_final.gds
-views: $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib
+views: $(VIEWS)
 
 # A stage reruns when the content of one of its inputs changes, not on a touched file:
 # each stage depends on a list of checksums that is rewritten only when it differs.
@@ -50,7 +52,7 @@ $(eval $(call inputs,cts,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow
 $(eval $(call inputs,route,$(FLOW_COMMON) flow/route.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/5_cts.odb))
 $(eval $(call inputs,eco,$(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/6_route.odb))
 $(eval $(call inputs,finish,$(FLOW_COMMON) flow/finish.tcl flow/stream_gds.py flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/6_eco.odb))
-$(eval $(call inputs,views,flow/settings.tcl flow/views.tcl $(SDC_FUNC) $(FINAL).odb $(FINAL).spef))
+$(eval $(call inputs,views,flow/settings.tcl flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FINAL).odb $(FINAL).spef))
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
 	DESIGN_FILES="$(DESIGN_FILES)" SYNTH_NETLIST=$@.tmp yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 \
@@ -100,15 +102,35 @@ $(FINAL).gds: $(BUILD)/finish.inputs
 	ECO_DB=$(BUILD)/6_eco.odb FINAL_BASE=$(FINAL) $(OPENROAD) flow/finish.tcl > $(BUILD)/logs/6_finish.log 2>&1 \
 	  || (tail -30 $(BUILD)/logs/6_finish.log; exit 1)
 
-# one session a corner; the slow one also writes the LEF abstract
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/views.inputs
+# Hand-off views. Layout, netlist and parasitics are copies of the finish stage's.
+$(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .v .spef): $(VIEWS_DIR)/$(DESIGN_TOP).%: $(FINAL).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A Liberty model a corner, each in a session that loads that corner alone; the slow one also
+# writes the LEF abstract. The first line of each names this target.
+$(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(VIEWS_DIR)/$(DESIGN_TOP)_fast.lib: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/views.inputs
 	VIEW_CORNER=$* FINAL_BASE=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl > $(BUILD)/logs/7_views_$*.log 2>&1 \
 	  || (tail -30 $(BUILD)/logs/7_views_$*.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib
+
+# The abstract and the two models are committed in views/ for the hand-off: this renews them from
+# the views just built, and sign-off's rebuilt check holds them equal afterwards.
+abstracts: $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef _slow.lib _fast.lib)
+	cp $^ views/
+
+# An SDC a mode, from constraints/, written whole on the final layout at the slow corner.
+SDC_func = $(SDC_FUNC)
+SDC_shift = $(SDC_SHIFT)
+$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD)/views.inputs
+	VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=$(SDC_$*) FINAL_BASE=$(FINAL) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl \
+	  > $(BUILD)/logs/7_views_$*.log 2>&1 || (tail -30 $(BUILD)/logs/7_views_$*.log; exit 1)
 
 # Everything from a clean checkout to GDS and views, then the sign-off command and the project's
 # own checks on the final database. The checks run even when the command fails, and the target
 # fails if either does. signoff/veb.toml reads build/veb, so BUILD must stay at its default.
-OWN_CHECKS = check-xcheck check-slvt check-utilization check-power-ratio check-scan-shift check-clock check-bank-slack
+OWN_CHECKS = check-xcheck check-slvt check-utilization check-power-ratio check-scan-shift check-clock check-bank-slack check-views
 
 signoff: $(FINAL).gds views
 	@test "$(BUILD)" = build/veb || { echo "signoff reads build/veb; run it with the default BUILD"; exit 1; }

@@ -1,4 +1,6 @@
-# Hand-off views of the routed block: Liberty at one corner a session, and the LEF abstract
+# Hand-off views of the routed block, one OpenROAD session each, every session with one corner loaded:
+#   VIEW_CORNER alone: the Liberty timing model at that corner; the slow session also writes the LEF abstract.
+#   VIEW_CORNER, VIEW_MODE and VIEW_SDC: that mode's SDC, read on the final layout and written out whole.
 # Only one corner's Liberty is loaded: with both, the fast model takes the slow clock-to-output.
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
@@ -7,7 +9,18 @@ set corner $::env(VIEW_CORNER)
 set process [dict get {slow SS fast FF} $corner]
 set final $::env(FINAL_BASE)
 set views $::env(VIEWS_DIR)
+set top $::env(DESIGN_TOP)
 file mkdir $views
+
+# The first line of a view names the target that makes it, in the view's own comment syntax.
+proc write_first_line {file line} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set handle [open $file w]
+  puts -nonewline $handle "$line\n$text"
+  close $handle
+}
 
 read_db $final.odb
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -22,21 +35,56 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x6
   read_liberty $lib_dir/$macro.lib
 }
 read_spef $final.spef
+set ::clock_tree_built 1
+
+# a mode's SDC, as sign-off reads it: its port budgets name the reference registers picked on this layout
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  set sdc $::env(VIEW_SDC)
+  read_sdc $sdc
+  write_sdc -no_timestamp $views/${top}_$mode.sdc
+  write_first_line $views/${top}_$mode.sdc \
+    "# make views: $sdc on the final layout of $top, reference registers picked at the $corner corner"
+  puts "views: $mode SDC written to $views"
+  exit
+}
 
 # The model is written from the functional SDC without its driving cells, which would otherwise be
 # counted into every arc from an input.
 set handle [open $::env(SDC_FUNC)]
 set constraints [read $handle]
 close $handle
-set handle [open $views/veb_func_undriven.sdc w]
+set undriven [file dirname $views]/views_${corner}_undriven.sdc
+set handle [open $undriven w]
 puts $handle [join [lsearch -all -inline -not -regexp [split $constraints \n] {^\s*set_driving_cell}] \n]
 close $handle
-set ::clock_tree_built 1
-read_sdc $views/veb_func_undriven.sdc
+read_sdc $undriven
 
-set top $::env(DESIGN_TOP)
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+# The port budgets count from the clock at a reference register near the mean arrival, whose early and
+# late arrival the model's arcs hold but do not show: the library's comment gives them, for timing the
+# ports against the budgets at a top.
+set arrivals {}
+foreach clock {clk hclk} {
+  set pin [lindex [at_mean_arrival $clock] 3]
+  lappend arrivals [format "%s %.1f to %.1f ps" $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+set liberty $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $liberty
+set handle [open $liberty]
+set text [read $handle]
+close $handle
+if {![regsub {comment\s*: "";} $text \
+  "comment : \"port budgets of $::env(SDC_FUNC) count from the clock at a reference register, early to late: [join $arrivals {, }]\";" text]} {
+  error "views: $liberty has no empty comment to hold the reference arrival"
+}
+set handle [open $liberty w]
+puts -nonewline $handle $text
+close $handle
+write_first_line $liberty "/* make views: timing model of $top at the $corner corner ($process) alone */"
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  write_first_line $views/$top.lef "# make views: abstract of $top"
 }
-puts "views: $corner written to $views"
+puts "views: $corner written to $views ([join $arrivals {, }])"

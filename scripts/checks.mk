@@ -15,9 +15,9 @@ endef
 
 .PHONY: checks check-xcheck check-xcheck-bad check-slvt check-slvt-bad check-utilization check-utilization-bad \
 	check-power-ratio check-power-ratio-bad check-scan-shift check-scan-shift-bad check-clock check-clock-bad \
-	check-bank-slack check-bank-slack-bad
+	check-bank-slack check-bank-slack-bad check-views check-views-bad
 
-checks: check-xcheck check-slvt check-utilization check-power-ratio check-scan-shift check-clock check-bank-slack
+checks: check-xcheck check-slvt check-utilization check-power-ratio check-scan-shift check-clock check-bank-slack check-views
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -95,3 +95,18 @@ check-bank-slack: $(BANK_DB) | $(CHECKS_DIR)
 # the functional SDC with 400 ps more setup uncertainty
 check-bank-slack-bad: $(BANK_DB) | $(CHECKS_DIR)
 	$(call expect_failure,BANK_DB=$(BANK_DB) BANK_SPEF=$(BANK_SPEF) BANK_SDC=tests/cases/bank_slack_tight.sdc $(CHECK_OPENROAD) scripts/bank_slack.tcl,round trip slack)
+
+# read-back of the committed abstracts: veb alone in an empty top, its ports timed against the
+# functional port budgets, with one Liberty model a session
+VIEWS_READBACK = VIEWS_LEF=views/veb.lef VIEWS_SDC=$(SDC_FUNC) VIEWS_ALLOW=$(SIGNOFF_CONFIG) VIEWS_WORK=$(CHECKS_DIR)/views \
+	$(CHECK_OPENROAD) scripts/views_readback.tcl
+
+check-views: | $(CHECKS_DIR)
+	VIEWS_LIB=views/veb_slow.lib $(VIEWS_READBACK)
+	VIEWS_LIB=views/veb_fast.lib $(VIEWS_READBACK)
+
+# the slow model without its output tx_hdr_ready
+check-views-bad: | $(CHECKS_DIR)
+	sed -f tests/cases/views_cut_port.sed views/veb_slow.lib > $(CHECKS_DIR)/veb_slow_cut.lib
+	@! cmp -s views/veb_slow.lib $(CHECKS_DIR)/veb_slow_cut.lib || { echo "the case cut nothing"; exit 1; }
+	$(call expect_failure,VIEWS_LIB=$(CHECKS_DIR)/veb_slow_cut.lib $(VIEWS_READBACK),tx_hdr_ready is unconstrained)

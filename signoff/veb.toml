@@ -7,6 +7,15 @@ synth = "build/veb/1_synth.v"
 odb = "build/veb/6_final.odb"
 gds = "build/veb/6_final.gds"
 
+# hand-off abstracts: the committed ones equal those that 'make views' has just built
+[[rebuilt]]
+committed = "views/veb.lef"
+built = "build/veb/views/veb.lef"
+
+[[rebuilt]]
+committed = "views/veb_*.lib"
+built = "build/veb/views/veb_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/veb_func.sdc"]

@@ -54,6 +54,7 @@ The RTL is frozen at commit `d2c0c45`. The floorplan of that RTL at the specific
 | `model/murphi/` | Murphi models of the learn and lookup protocol (`make model`, outside CI) |
 | `model/macros/` | behavioural models of the SRAM macros |
 | `constraints/` | SDC of the functional and the scan shift mode |
+| `views/` | hand-off abstracts: the LEF and the Liberty models at SS and FF (`make abstracts`, `doc/integration.rst`) |
 | `flow/` | synthesis, floorplan, power grid, placement, clock tree, routing, ECO repair and finishing, one Tcl script per stage, driven by `make` |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
@@ -71,4 +72,4 @@ The project needs the installed `signoff` command, which is its sign-off, and Yo
 
 It runs `signoff run signoff/veb.toml --only lock,design,bench,coverage,mutants`, the flow through placement (`make place BUILD=build/ci`), the floorplan check and its bad input, and `signoff run --early` on the placed database.
 
-Other targets: `make bench` (design and bench only), `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views`, `make early`, `make check-floorplan`, `make checks` (the project's own checks, see doc/checks.rst), `make model`, and `make signoff`, which rebuilds everything to GDS and runs the sign-off command and the own checks.
+Other targets: `make bench` (design and bench only), `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views`, `make abstracts` (renews the committed `views/` from the views just built), `make early`, `make check-floorplan`, `make checks` (the project's own checks, see doc/checks.rst), `make model`, and `make signoff`, which rebuilds everything to GDS and runs the sign-off command and the own checks.

@@ -26,3 +26,4 @@ model:
 
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/figures.mk

@@ -12,7 +12,9 @@ The scripts place every macro by its master and its bank number (the ``gen_bank[
 instance name), so the floorplan does not depend on the RTL's instance names. The figures below
 come from the run ``place-rtl-2`` (see runs/). Slack figures rest on the typical-only SRAM views
 and are estimates. The picture runs/placed.png is drawn from the placed database by
-scripts/placed_image.tcl (``make placed-image``), with the cells coloured by unit.
+scripts/placed_image.tcl (``make placed-image``), with the cells coloured by unit. The script now
+also labels each macro with its bank number or its name, which the pictures in runs/ predate, and
+``make routed-image`` draws runs/routed.png the same way from a finished run.
 
 Outline
 -------
@@ -102,6 +104,26 @@ south        ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, scan    vertical ar
 ===========  ======================================================  ======================
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and south edges.
+
+Macros and pins as placed
+-------------------------
+
+The tables below are written from a finished database by ``make floorplan-macros`` (see the
+first line of ``doc/floorplan_macros.rst``). They show why the groups sit where they do. The
+four arms belong to the four kinds of traffic, each next to its pins: the host-side links
+(``tx_hdr_*`` in, ``rx_dec_*`` out) on the west, the wire-side links (``rx_hdr_*`` in,
+``tx_dec_*`` out) on the east, AHB-Lite on the north, and clock, reset and scan on the south with
+the counter macros. The anti-spoof table belongs to the transmit ingress and sits in the west arm
+with it. That leaves the corners to the banks. Every lookup goes from the request crossbar out to
+a bank and back to the return register, the SEC-DED correction and the compare (E2 to E5 in the
+specification), so these sit at the centre, where the arms meet, at one distance from every group.
+The groups mirror each other: the even banks' data macros are the inner columns (x 38.04 and
+148.82 um) and the odd banks' stand at the outline (x 2.16 and 184.70 um). The odd banks are
+therefore the farthest, and the four-cycle round trip, the same for every bank, is sized for them. In run
+``full-4b`` the least round-trip slack is in the south-west group, 108.0 ps at bank 5 and 108.4 ps
+at bank 4 (integration notes).
+
+.. include:: floorplan_macros.rst
 
 Power grid
 ----------

@@ -34,7 +34,8 @@ Outline and pins
 The die is 203.58 um square (41,444.8 um2), fixed at RTL freeze. Signal pins are on M4 on the
 west and east edges and on M5 on the north and south edges. The block routes signals on M1 to M7
 and carries its VDD and VSS straps on M8 and M9, and its supply pins are the M9 straps, 1.6 um
-wide at a 21.6 um pitch. The chip grid must reach every M9 strap.
+wide at a 21.6 um pitch. The chip grid must reach every M9 strap, and its share of the static IR
+drop is given under Supply and IR drop below.
 
 Clocks and port timing
 ----------------------
@@ -45,6 +46,7 @@ block's own port registers, which is given at the end of this note.
 
 Scan runs with ``test_mode`` and ``scan_en`` high: seven chains on ``clk`` and one on ``hclk``.
 The chains stay inside one clock domain, and every clock gate is open while ``scan_en`` is high.
+Their lengths and ports are given under Scan chains below.
 
 Round trip and idle power
 -------------------------
@@ -71,10 +73,7 @@ The idle-to-load ratio of standard-cell power in the same run, from simulated ac
 routed netlist with its extracted parasitics (``make check-power-ratio``), is 8.9%: 1.385 mW in
 idle against 15.570 mW under load, at the typical corner. The limit is 15%.
 
-Clock arrival
--------------
+The last three sections are written from a finished run by ``make integration-figures`` (see
+the first line of ``doc/integration_figures.rst``), and each names its run.
 
-In run ``full-4b`` the flops of ``clk`` see their clock 359 to 447 ps after the pin at the slow
-corner (mean 383 ps), and those of ``hclk`` 56 to 130 ps (mean 107 ps). The port budgets of the
-functional SDC count from these means, so the chip's registers at the other end of a link must
-see their clock at the same time as the block's pin plus the mean.
+.. include:: integration_figures.rst

@@ -21,7 +21,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl
 
 .PHONY: synth floorplan pdn place cts route eco finish views signoff check-floorplan check-floorplan-bad \
-	placed-image routed-image FORCE
+	placed-image FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -133,6 +133,4 @@ check-floorplan-bad: $(BUILD)/4_place.odb
 placed-image: $(BUILD)/4_place.odb
 	PLACE_DB=$< IMAGE=runs/placed.png $(OPENROAD) scripts/placed_image.tcl
 
-# picture of the routed block for runs/
-routed-image: $(BUILD)/6_route.odb
-	PLACE_DB=$< IMAGE=runs/routed.png $(OPENROAD) scripts/placed_image.tcl
+# the picture of the routed block is made by routed-image in scripts/figures.mk

@@ -1,5 +1,6 @@
 # Scan links of a stitched database: chain lengths, links between clock groups, link length
-# SCAN_DB=build/veb/4_place.odb openroad -exit scripts/scan_links.tcl
+# SCAN_DB=build/veb/4_place.odb [SCAN_FIGURES=FILE] openroad -exit scripts/scan_links.tcl
+# Each line of SCAN_FIGURES: chain scan_in scan_out clock flops groups links_across length_um
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,10 +34,14 @@ proc clock_source {net through_gates} {
   return $net
 }
 
+if {[info exists ::env(SCAN_FIGURES)] && $::env(SCAN_FIGURES) ne ""} {
+  set figures [open $::env(SCAN_FIGURES) w]
+}
 puts "scan_links: chain  domain  flops  links across groups  link length (um)"
 set totals {0 0 0}
 for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {incr chain} {
-  set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set start [$scan_in getNet]
   set net [$port getNet]
   set flops {}
   while {$net ne $start && [llength $flops] < 100000} {
@@ -57,8 +62,10 @@ for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"}
   set across 0
   set length 0
   set previous ""
+  set groups {}
   foreach flop $flops {
     set group [clock_source [[$flop findITerm CLK] getNet] 0]
+    dict set groups $group 1
     lassign [$flop getLocation] x y
     if {$previous ne ""} {
       incr across [expr {$group ne $previous_group}]
@@ -73,6 +80,13 @@ for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"}
   puts [format "scan_links: %5d  %6s  %5d  %19d  %16.1f" $chain $domain [llength $flops] $across \
     [expr {double($length) / $dbu}]]
   set totals [lmap total $totals value [list [llength $flops] $across $length] {expr {$total + $value}}]
+  if {[info exists figures]} {
+    puts $figures [format "%d %s %s %s %d %d %d %.1f" $chain [$scan_in getName] [$port getName] $domain \
+      [llength $flops] [dict size $groups] $across [expr {double($length) / $dbu}]]
+  }
+}
+if {[info exists figures]} {
+  close $figures
 }
 lassign $totals flops across length
 puts [format "scan_links: total %d flops, %d links across groups, %.1f um" $flops $across \

@@ -1,7 +1,5 @@
-# Hand-off views of the routed block, one OpenROAD session each, every session with one corner loaded:
-#   VIEW_CORNER alone: the Liberty timing model at that corner; the slow session also writes the LEF abstract.
-#   VIEW_CORNER, VIEW_MODE and VIEW_SDC: that mode's SDC, read on the final layout and written out whole.
-# Only one corner's Liberty is loaded: with both, the fast model takes the slow clock-to-output.
+# Hand-off views of the routed block, one corner loaded a session
+# With both corners loaded, the fast model took the slow clock-to-output.
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(THREADS)
 

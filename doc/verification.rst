@@ -15,6 +15,7 @@ The model holds the forwarding table row by row, with both ways, ages, static fl
 - A lookup of a header accepted 16 or more cycles after a learn must see it. One accepted earlier may see the table before or after, and so may any lookup that the learn could still reach before its decision left.
 - A table command acts somewhere between its address phase and its completion, and every header accepted after the completion sees its result. An anti-spoof write is handled the same way.
 - At line rate a source lookup may be skipped, so learns are then unsure. A learn becomes sure when a decision or a table read shows it, and one that a later result rules out is removed from the model.
+- A source lookup that is issued ends as a hit, a refresh, a learn or a refusal, and a refusal needs a row of two static entries, which only a table command makes. So a ruled-out learn of a header that passed the anti-spoof check for sure and met no table command was skipped, and each one raises the lower end of the ``SOURCE_SKIPPED`` range until that counter is next read or cleared. In ``workload`` about 40 to 65 learns, depending on the seed, are shown skipped this way, and a design that dropped such a learn without counting it reads below the range.
 - Counters that depend on such choices (``LEARN_WRITES``, ``LEARN_REFUSED``, ``SOURCE_SKIPPED``, the error counts) are kept as a range, and a read narrows the range to the value read.
 - A second learn of a key within 40 cycles of the first may meet it in the pending buffer, so its write is counted as possible only. A test that keeps the update port busy on purpose widens this window.
 
@@ -29,6 +30,8 @@ Port rules that every run checks:
 - Ready follows the link credit rule on every edge from the one at which it rises after a reset (see below).
 
 The credit rule is checked edge by edge. The specification gives a counter of at most two credits that gains one every second cycle and spends one for each header, and ready is low while 8 headers are without a decision. It leaves open which cycles gain a credit, and whether ready already counts the credit gained in its own cycle. The testbench therefore follows four readings of the rule, starting with two credits when ready rises, and drops a reading as soon as ready contradicts it. A run fails when no reading is left. Ready high when the rule says low is always a failure. Ready low when the rule says high is a failure on the receive link, and on the transmit link only when the AHB port and receive deliveries have both been quiet for 32 cycles, because the transmit link may also wait for an anti-spoof access or a full counter queue. The testbench takes it that a counter queue can fill only when receive deliveries or snapshots compete for the counter macros. Each run prints the largest number of headers without a decision, overall and while ready was held to the rule from both sides.
+
+Counter update queues. The analysis of the surviving mutants below needs a bound on the words that the counter update queues hold, so every run computes one from its port trace and fails if it reaches the depth at which the last entries are used (4 words for macro 0, 14 for macro 1). Each decision that updates a counter of a macro (macro 0: transmit local and wire; macro 1: spoof drops and receive deliveries) adds at most one word, and a queue issues one word a cycle while it holds one, except in the one cycle that a snapshot takes the read ports. That cycle lies between the address phase of the ``SNAP_FUNCTION`` write and its completion, and the bound places it where it adds most. Updates of a queued word merge, and a word leaves within 15 issues and two snapshots, so a queue also holds no more words than there are functions updated in the last 24 cycles. The bound covers any fixed delay of up to 4 cycles from a decision to its queue, the same on both links. Each run prints it: ``counters`` reaches 2 words for macro 0 and 5 for macro 1, ``workload`` 1 and 2, every other run 1 and 1.
 
 Runs
 ----
@@ -52,8 +55,8 @@ All runs start from both resets and wait for ready. Each run has a watchdog of a
      - Receive headers back to back while a learn lands; duplicate learns 0 to 3 cycles apart; a move between two functions 0 to 13 cycles after the first learn, and back; a function sending to its own station; tagged VLAN 0; group source; learning disabled; a row of two static entries from keys that collide by the hash; a static install while two functions alternate learns of the same key at line rate. Then the cases of the protocol model's counterexamples listed below: a learn queued behind six others with lookups on both links; a delete or install of a key whose learn waits behind one to seven others; 32 moves that meet the last of eight learns while the sweep, at interval 1, takes every other turn of the update port; an install with a learn of its key 0 to 11 cycles behind it; a move that waits while an install fills its row with static entries, then eight new learns.
      - Visibility after 16 cycles; one write for duplicate learns; the last function named stays; ``LEARN_WRITES`` and ``LEARN_REFUSED`` exact where the order is fixed; refused learn never seen; install into a full static row refused; a learn against a static entry of its own key changes nothing; the static entry survives a pending learn; no refresh of a static entry. A waiting learn is seen 16 cycles after its header also while its write lands; after a delete its key is absent and after an install it holds the static entry, from the command's completion on; no skipped source lookup while the buffer fills; the evicted key stays absent; later learns still land, so refused entries leave the buffer.
    * - ``aging``
-     - ``SWEEP_INTERVAL`` 2. A stale entry, an entry refreshed by traffic, a static entry written with a single-bit error, and an entry refreshed once after its first decrement. The stale entry's age is read every eighth of a nominal pass. Eight more entries, learned with the stale one, sit in the eight rows that a bank-major sweep visits after its row. Once the stale entry is at age 1, receive lookups at line rate find the visit that removes it, and the eight entries get their first refresh about one sweep step apart from then on.
-     - Six decrements one pass apart and removal at the seventh visit; the measured pass is at least ``BANKS`` x 256 x ``SWEEP_INTERVAL``; the entry lives 6 to 8 measured passes; refresh restores age 7; ``AGED_OUT`` within the model's range; ``ECC_CORRECTED`` 1 from the sweep; the static entry keeps age 7. Each of the eight entries is seen by every lookup 16 cycles after its refresh, whether the sweep reached its row before the refresh or while the refresh was pending.
+     - ``SWEEP_INTERVAL`` 2. A stale entry, an entry refreshed by traffic, a static entry written with a single-bit error, and an entry refreshed once after its first decrement. The stale entry's age is read every eighth of a nominal pass. Eight more entries, learned with the stale one, sit in the eight rows that a bank-major sweep visits after its row. Once the stale entry is at age 1, receive lookups at line rate find the visit that removes it, and the eight entries get their first refresh about one sweep step apart from then on. Two rows that no other key uses get one and two entries learned with the stale one. Once the sweep has aged a row's first entry, which the testbench reads, a newer key is learned beside the single entry, and in the other row the first of the two aged entries is refreshed; then a third key of each row is learned into the full row.
+     - Six decrements one pass apart and removal at the seventh visit; the measured pass is at least ``BANKS`` x 256 x ``SWEEP_INTERVAL``; the entry lives 6 to 8 measured passes; refresh restores age 7; ``AGED_OUT`` within the model's range; ``ECC_CORRECTED`` 1 from the sweep; the static entry keeps age 7. Each of the eight entries is seen by every lookup 16 cycles after its refresh, whether the sweep reached its row before the refresh or while the refresh was pending. In each full row the third key evicts the dynamic entry of the lower age and leaves the one at age 7, whichever way each holds (lookups on both links and table reads); the model takes the aged entry's age from the read.
    * - ``ecc``
      - ``ECC_INJECT`` with one flip (entry bit, then check bit), two flips in way 0 of a full row, and two flips in an empty way; learns and deletes into those rows. Then, for each way, a full row of two dynamic entries rewritten with one flipped key bit, and one rewritten with two flipped check bits, which leave the key intact. Both keys are looked up as transmit destination, receive destination and, by their own function, as transmit source.
      - Lookups correct without counting; the next write counts; the entry in the bad way is a miss (either way is accepted for the first entry of an empty row, then the model follows what the reads show); a learn takes the bad way and the error is counted once; ``ECC_INJECT`` clears itself. With a single error every path hits and the source lookups give no learn (``LEARN_WRITES`` 0); with a double error every path misses the bad way, its owner's source lookup learns it back (``LEARN_WRITES`` 1, ``ECC_UNCORRECTABLE`` 1).
@@ -136,21 +139,23 @@ What is not checked
 -------------------
 
 - Scan ports are tied off; scan shift is checked elsewhere.
-- The anti-spoof write that takes a transmit slot, and the source lookups that are skipped, are counted but their exact number is not predicted.
+- The anti-spoof write that takes a transmit slot, and the source lookups that are skipped, are counted but their exact number is not predicted. ``SOURCE_SKIPPED`` is held to a range whose lower end counts the skips that later results show (see Testbench and model).
 - The order of the sweep and the way chosen for the first entry of an empty row are free to the design; the testbench follows what it observes. The sweep pass is measured, not assumed, because the specification bounds it from below only.
-- Eviction of the lower-age dynamic way from a full row is not driven, because ages tie unless the sweep has run.
 - The refresh race in ``aging`` is aimed at the rows that a bank-major sweep visits next. For a design with another sweep order the checks stay valid but the race may not occur.
 - The number of writes of a move merged before its row write is issued is not checked, because the specification states it only for a second learn of the same function.
 - Transmit ready is held to the credit rule from below only in quiet periods, as described above.
 - The rule that a refused learn is never seen is checked for learns refused at their source lookup. A learn that waits in the pending buffer and is refused at its row write is seen by lookups while it waits, as the 16-cycle visibility rule requires, so the two rules of the specification meet there and the testbench accepts either outcome.
 - In test mode the fabric reset is driven only together with the core reset.
-- The deeper entries of the counter update queues are not reached. The queue of the spoof-drop and received counters has 15 entries, but the transmit hold at four queued words and the limit of 8 headers without a decision on each link keep it at about five words in ``counters``, so an update that meets the word of another function is checked only in the first four entries. The surviving mutant 6 below explains why the last entries cannot be reached at all.
+- The deeper entries of the counter update queues are not reached. The queue of the spoof-drop and received counters has 15 entries, but the transmit hold at four queued words and the limit of 8 headers without a decision on each link keep it at 5 words in ``counters`` by the bound that every run computes, and the queue of macro 0 at 2 of its 4, so an update that meets the word of another function is checked only in the first entries. The surviving mutants 6, 99 and 110 below explain why the last entries cannot be reached at all.
+- The rule that no macro is accessed without a request (specification, section Clock gating and idle power), on which the idle power limit rests, is not checked. It shows only at the macros' pins, and the sign-off design check forbids the bench to reach inside the design (``design: bench/inside``), a monitor bound to the macro models included. Surviving mutants 24 and 102 break only this rule.
 - Header data is not checked for X, because Verilator has two states.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-On the frozen RTL, ``make ci-function`` catches 25 of the 30 mutants drawn over all modules, one fewer than the 26 required. We looked for a stimulus that shows each survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification. They are reasoning, not a proof.
+On the frozen RTL, ``make ci-function`` catches 25 of the 30 mutants drawn over all modules, one fewer than the 26 required, and 14 of the 20 drawn in control logic, as many as required. We looked for a stimulus that shows each survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
+
+Mutants 24 and 102 break the rule that no macro is accessed without a request. A monitor bound to the four macro models, which keep their module names in the netlists, counted the accesses of each kind in two idle windows of the ``latency`` run (400 cycles with the sweep off, 640 cycles at ``SWEEP_INTERVAL`` 16). It saw none, and 40 reads and 40 writes of each table macro for the sweep, on the RTL, on the synthesized netlist and on the routed netlist of the frozen design, and it caught both mutants, which made 26 of 30 and 15 of 20. It cannot stay in the bench, because the sign-off design check fails any bench that reaches inside the design, and a ``bind`` does.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +166,7 @@ On the frozen RTL, ``make ci-function`` catches 25 of the 30 mutants drawn over 
      - why the ports cannot show it
    * - 6
      - In ``veb_counters``, a spoof drop merges into entry 13 of the spoof-drop and received queue whenever that entry holds a word, whatever its function.
-     - The change shows only when a spoof drop arrives while 14 words are queued. The queue issues a word every cycle except the one cycle that a snapshot takes, and snapshots come about 20 cycles apart because each is an AHB write. It grows by one word in a cycle only when a spoof drop and a delivery for two new words arrive together, so both links have to decide one header a cycle at the same time. A link can keep that up for about 11 cycles, from its 8 headers without a decision and the few headers its credits let in meanwhile, and the transmit link takes no header once 4 words are queued. Counting bank stalls as free, and with both bursts aligned and a snapshot inside them, the queue holds at most 12 words when the last spoof drop of the burst arrives and 13 at its peak. Between bursts it drains, because each link averages one header every two cycles.
+     - The change shows only when a spoof drop arrives while 14 words are queued. The queue issues a word every cycle except the one cycle that a snapshot takes, and snapshots come about 20 cycles apart because each is an AHB write. It grows by one word in a cycle only when a spoof drop and a delivery for two new words arrive together, so both links have to decide one header a cycle at the same time. A link can keep that up for about 11 cycles, from its 8 headers without a decision and the few headers its credits let in meanwhile, and the transmit link takes no header once 4 words are queued. Counting bank stalls as free, and with both bursts aligned and a snapshot inside them, the queue holds at most 12 words when the last spoof drop of the burst arrives and 13 at its peak. Between bursts it drains, because each link averages one header every two cycles. The bound that every run computes from its port trace stays at 5 words in ``counters`` and fails the run at 14.
    * - 11
      - ``credit_phase`` leaves the core reset at 1.
      - Each link gains its credit on the other cycle of every pair, so after two back-to-back headers ready rises one cycle earlier or later. The port trace changes, but the interface specification leaves open which cycles gain a credit, and the testbench accepts both phases.
@@ -173,4 +178,32 @@ On the frozen RTL, ``make ci-function`` catches 25 of the 30 mutants drawn over 
      - In that cycle the update port is still busy with the step just started, which takes at least five cycles, so no step can start then and later steps start at the same edges. Only an interval rewritten while a step runs moves the next step by one cycle, which the lower bound on a pass allows and no lookup can resolve.
    * - 24
      - In the request crossbar, one bank's request valid is always set.
-     - The bank reads row 0 in every cycle that no requester is granted. A return register takes read data only at the edge after a granted access, which the idle reads neither delay nor replace, so only the power changes, and the testbench does not measure power.
+     - The bank reads row 0 in every cycle that no requester is granted. A return register takes read data only at the edge after a granted access, which the idle reads neither delay nor replace, so only the macro pins and the power change. The specification rules the idle reads out, but the bench may not watch the macro pins (see above).
+
+Survivors of the control draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - why the ports cannot show it
+   * - 93
+     - In the learn engine's control clock gate, the term of pending entry 3 is inverted.
+     - The gate stays open while entry 3 is free, which costs power only. While entry 3 alone is busy after its write is granted, the gate closes and the entry retires only at the next event of the engine. It holds what the bank holds, so lookups that find it see the same entry; a source lookup of its key that merges into it is written again as a new learn would be; and every job that can change the row opens the gate and retires the entry two edges later, before the job's read returns.
+   * - 98
+     - Every transmit update enters the queue of counter macro 0, spoof drops too.
+     - A spoof drop then queues a word of macro 0 with steps of 0, whose read-modify-write leaves both counters as they were. Transmit updates of every kind come at most one a cycle, and the queue issues one a cycle except in a snapshot's cycle, so it stays below the transmit hold at 4 words, and the counts and snapshots do not change.
+   * - 99
+     - Entry 3 of the queue of counter macro 0 is loaded in every cycle.
+     - The entry matters only while it holds a word, which needs 4 words in the queue; the bound stays at 2 in every run.
+   * - 102
+     - The request register of bank 6 always holds a valid request.
+     - Like mutant 24: the bank reads row 0 in every idle cycle, and only the macro pins and the power change.
+   * - 107
+     - The learn engine's control clock gate is always open.
+     - The registers behind it load what they hold in every idle cycle, so only the power changes.
+   * - 110
+     - A step bit of entry 13 of the spoof-drop and received queue is stuck at 1.
+     - As for mutant 6, entry 13 holds a word only with 14 words queued.

@@ -577,6 +577,130 @@ module veb_tb;
     end
   endfunction
 
+  // Counter update queues. The survivor analysis in verification.rst rests on a bound of the
+  // words that each counter macro's update queue can hold, which the bench computes from the
+  // port trace and asserts. A decision that updates a counter of a macro (macro 0: transmit
+  // local and wire; macro 1: spoof drops and receive deliveries) adds at most one word, the
+  // queue issues one word a cycle while it holds one, and a snapshot takes the read ports in
+  // one cycle between the address phase of its SNAP_FUNCTION write and its completion. The
+  // bound places each snapshot's lost issue where it adds most. Updates of one function merge
+  // while its word is queued, and a word leaves within QUEUE_WINDOW cycles (at most 15 words
+  // ahead of it and two snapshots), so the queue also holds no more words than there are
+  // functions updated in the last QUEUE_WINDOW cycles. Updates are delayed here by
+  // QUEUE_DELAY cycles and the snapshot window stays open that long after the completion, so
+  // any fixed delay up to that from a decision to its queue, the same on both links, is covered.
+  localparam int QUEUE_DELAY = 4;
+  localparam int QUEUE_WINDOW = 24;
+  localparam int QUEUE_UNREACHED [2] = '{4, 14};
+  int queue_new [2][2];
+  int queue_delayed [2][QUEUE_DELAY][2];
+  int queue_recent [2][QUEUE_WINDOW][2];
+  int queue_words [2];
+  int queue_unskipped [2];
+  int queue_words_max [2];
+  bit snap_started = 1'b0;
+  int snap_open_until = 0;
+
+  function automatic void queue_clear();
+    for (int m = 0; m < 2; m++) begin
+      queue_words[m] = 0;
+      queue_unskipped[m] = 0;
+      for (int k = 0; k < 2; k++) begin
+        queue_new[m][k] = 0;
+        for (int i = 0; i < QUEUE_DELAY; i++) begin
+          queue_delayed[m][i][k] = 0;
+        end
+        for (int i = 0; i < QUEUE_WINDOW; i++) begin
+          queue_recent[m][i][k] = 0;
+        end
+      end
+    end
+  endfunction
+
+  initial begin
+    queue_clear();
+    queue_words_max[0] = 0;
+    queue_words_max[1] = 0;
+  end
+
+  // an update of function f's word in macro m, from a decision sampled at this edge
+  function automatic void queue_update(int m, int f);
+    if (queue_new[m][0] == 0) begin
+      queue_new[m][0] = f + 1;
+    end else begin
+      queue_new[m][1] = f + 1;
+    end
+  endfunction
+
+  function automatic int queue_step(int words, int arrivals, bit skipped);
+    return ((words > 0 && !skipped) ? words - 1 : words) + arrivals;
+  endfunction
+
+  function automatic void queue_bound(int next_edge);
+    bit snap_open;
+    bit seen [FUNCTIONS];
+    int arrivals;
+    int distinct;
+    int joined;
+    snap_open = snap_started || next_edge <= snap_open_until;
+    if (core_down) begin
+      queue_clear();
+      return;
+    end
+    for (int m = 0; m < 2; m++) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int i = QUEUE_DELAY - 1; i > 0; i--) begin
+          queue_delayed[m][i][k] = queue_delayed[m][i - 1][k];
+        end
+        queue_delayed[m][0][k] = queue_new[m][k];
+        queue_new[m][k] = 0;
+        for (int i = QUEUE_WINDOW - 1; i > 0; i--) begin
+          queue_recent[m][i][k] = queue_recent[m][i - 1][k];
+        end
+        queue_recent[m][0][k] = queue_delayed[m][QUEUE_DELAY - 1][k];
+      end
+      arrivals = int'(queue_recent[m][0][0] != 0) + int'(queue_recent[m][0][1] != 0);
+      foreach (seen[f]) begin
+        seen[f] = 1'b0;
+      end
+      distinct = 0;
+      for (int i = 0; i < QUEUE_WINDOW; i++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (queue_recent[m][i][k] != 0 && !seen[queue_recent[m][i][k] - 1]) begin
+            seen[queue_recent[m][i][k] - 1] = 1'b1;
+            distinct++;
+          end
+        end
+      end
+      if (snap_open) begin
+        joined = queue_step(queue_unskipped[m], arrivals, 1'b1);
+        queue_unskipped[m] = queue_step(queue_unskipped[m], arrivals, 1'b0);
+        queue_words[m] = queue_step(queue_words[m], arrivals, 1'b0);
+        if (joined > queue_words[m]) begin
+          queue_words[m] = joined;
+        end
+      end else begin
+        queue_words[m] = queue_step(queue_words[m], arrivals, 1'b0);
+      end
+      if (queue_words[m] > distinct) begin
+        queue_words[m] = distinct;
+      end
+      if (queue_unskipped[m] > distinct) begin
+        queue_unskipped[m] = distinct;
+      end
+      if (!snap_open) begin
+        queue_unskipped[m] = queue_words[m];
+      end
+      if (queue_words[m] > queue_words_max[m]) begin
+        queue_words_max[m] = queue_words[m];
+      end
+      if (queue_words[m] >= QUEUE_UNREACHED[m]) begin
+        fail($sformatf("the traffic of this run can put %0d words into the update queue of counter macro %0d, which the survivor analysis of verification.rst takes as unreachable",
+                       queue_words[m], m));
+      end
+    end
+  endfunction
+
   // port monitor, sampling half a cycle before each rising edge of clk
   function automatic void monitor_links();
     int next_edge = cyc + 1;
@@ -663,6 +787,16 @@ module veb_tb;
                          t.accepted, decision_text(dec_data[l]), next_edge, why));
         end
         if (l == TX) begin
+          if (dec_data[l][17:16] == ACT_LOCAL || dec_data[l][17:16] == ACT_WIRE) begin
+            queue_update(0, int'(t.h.func));
+          end
+          if (dec_data[l][28:25] == WHY_SPOOF) begin
+            queue_update(1, int'(t.h.func));
+          end
+        end else if (dec_data[l][17:16] == ACT_LOCAL) begin
+          queue_update(1, int'(dec_data[l][24:18]));
+        end
+        if (l == TX) begin
           model.count_transmit(t.h, dec_data[l], next_edge);
         end else begin
           model.count_receive(dec_data[l], next_edge);
@@ -695,6 +829,8 @@ module veb_tb;
                        header_text(outstanding[l][0].h), outstanding[l][0].accepted, DECISION_TIMEOUT));
       end
     end
+
+    queue_bound(next_edge);
 
     // headers taken at the coming edge
     for (int l = 0; l < 2; l++) begin
@@ -901,6 +1037,9 @@ module veb_tb;
       @(posedge hclk);
       result.started = cyc;
       result.start_time = $realtime;
+      if (q.write && q.address == R_SNAP_FUNCTION) begin
+        snap_started = 1'b1;
+      end
       if (q.write && q.size == 3'd2 && register_mapped(q.address)) begin
         model.access_started(q.address, q.write, q.data, cyc);
       end
@@ -908,6 +1047,10 @@ module veb_tb;
       ahb_idle_bus();
       hwdata = q.write ? q.data : $urandom;
       ahb_data_phase(result, access_text(q.address, q.write, q.data, q.size));
+      if (snap_started) begin
+        snap_started = 1'b0;
+        snap_open_until = cyc + QUEUE_DELAY + 1;
+      end
       ahb_check(q.address, q.write, q.data, q.size, result, q.raw);
       ahb_results[ahb_served + 1] = result;
       ahb_served++;
@@ -1671,6 +1814,71 @@ module veb_tb;
     wait_quiet();
   endtask
 
+  // a row that no other station of the test uses, as bank * ROWS + row
+  function automatic int unused_row();
+    int slot;
+    do begin
+      slot = int'($urandom_range(BANKS * ROWS - 1, 0));
+    end while (pool.row_use[slot] != 0);
+    return slot;
+  endfunction
+
+  // Eviction of the lower-age dynamic way. 'low' holds a dynamic entry that the sweep has
+  // aged, read at age 'age', and 'high' an entry of the same row at age 7. A learn of a
+  // third key of the row must take the way of 'low', whichever way that is, and leave
+  // 'high'. The remaining entries are then deleted, so that no later sweep visit can age
+  // them out while the model does not follow ages.
+  task automatic evict_lower(station_t low, station_t high, int high_f, station_t incoming, int incoming_f,
+                             station_t probe, logic [2:0] age);
+    bit found;
+    model.age_seen(pool.key(low), int'(age));
+    send(TX, pool.header(incoming_f, incoming, probe), 0);
+    wait_quiet();
+    for (int i = 0; i < 2; i++) begin
+      send(RX, pool.toward(probe, low), 0);
+      send(RX, pool.toward(probe, high), 0);
+      send(RX, pool.toward(probe, incoming), 0);
+      send(TX, pool.header(incoming_f, incoming, low), 0);
+      send(TX, pool.header(high_f, high, incoming), 0);
+    end
+    wait_quiet();
+    table_expect(pool.key(low), -1);
+    table_expect(pool.key(high), high_f);
+    table_expect(pool.key(incoming), incoming_f);
+    $display("lower-age way: the entry at age %0d was evicted, the one at age 7 kept", age);
+    table_remove(pool.key(high), found);
+    table_remove(pool.key(incoming), found);
+  endtask
+
+  // The row of 'aged' was visited once by the sweep: a newer key is learned beside it at
+  // age 7, then a third key evicts the aged entry.
+  task automatic evict_aged(station_t st [3], int f, station_t probe, logic [2:0] age);
+    send(TX, pool.header(f + 1, st[1], probe), 0);
+    wait_quiet();
+    evict_lower(st[0], st[1], f + 1, st[2], f + 2, probe, age);
+  endtask
+
+  // Both entries of the row were aged by one sweep visit: the first is refreshed to age 7,
+  // then a third key evicts the second.
+  task automatic evict_unrefreshed(station_t st [3], int f, station_t probe);
+    bit found;
+    logic [11:0] entry;
+    logic [2:0] age;
+    table_read_raw(pool.key(st[1]), found, entry);
+    if (!found || entry[11:9] >= 3'd7) begin
+      fail($sformatf("%s reads found %0d age %0d after the sweep aged the other entry of its row", key_text(pool.key(st[1])),
+                     found, entry[11:9]));
+    end
+    age = entry[11:9];
+    send(TX, pool.header(f, st[0], probe), 0);
+    wait_quiet();
+    table_read_raw(pool.key(st[0]), found, entry);
+    if (!found || entry[11:9] != 3'd7) begin
+      fail($sformatf("refreshed entry reads found %0d age %0d, expected age 7", found, entry[11:9]));
+    end
+    evict_lower(st[1], st[0], f, st[2], f + 2, probe, age);
+  endtask
+
   task automatic test_aging();
     int interval = 2;
     int nominal;
@@ -1690,6 +1898,11 @@ module veb_tb;
     station_t kept;
     station_t fixed;
     station_t fresh;
+    station_t aged_row [3];
+    station_t pair_row [3];
+    bit aged_done;
+    bit pair_done;
+    int slot;
     station_t group [8];
     int stale_bank;
     int stale_row;
@@ -1713,15 +1926,30 @@ module veb_tb;
       group[j] = pool.placed(position % BANKS, position / BANKS, 12'h000, 1'b0);
     end
     kept = pool.fresh(12'h000, 1'b0);
+
+    // two rows for the eviction of the lower-age way, each with three keys
+    slot = unused_row();
+    for (int i = 0; i < 3; i++) begin
+      aged_row[i] = pool.placed(slot / ROWS, slot % ROWS, 12'h000, 1'b0);
+    end
+    slot = unused_row();
+    for (int i = 0; i < 3; i++) begin
+      pair_row[i] = pool.placed(slot / ROWS, slot % ROWS, 12'h000, 1'b0);
+    end
+    aged_done = 1'b0;
+    pair_done = 1'b0;
     fresh = pool.fresh(12'h000, 1'b0);
     send(TX, pool.header(62, stale, probe), 4);
     send(TX, pool.header(63, kept, probe), 4);
     send(TX, pool.header(60, fresh, probe), 4);
+    send(TX, pool.header(80, aged_row[0], probe), 4);
+    send(TX, pool.header(83, pair_row[0], probe), 4);
+    send(TX, pool.header(84, pair_row[1], probe), 4);
     for (int j = 0; j < 8; j++) begin
       send(TX, pool.header(64 + j, group[j], probe), 4);
     end
     wait_quiet();
-    reg_expect(R_LEARN_WRITES, 11);
+    reg_expect(R_LEARN_WRITES, 14);
     reg_write(R_ECC_CORRECTED, 0);
     reg_write(R_AGED_OUT, 0);
     learned_at = cyc - 40;
@@ -1752,6 +1980,22 @@ module veb_tb;
         drops.push_back(cyc);
         if (drops.size() == 6) begin
           refresh_race(stale, probe, group, learned_at + 5 * nominal, gone_at);
+        end
+      end
+
+      // eviction of the lower-age way, once the sweep has visited each of the two rows
+      if (!aged_done) begin
+        table_read_raw(pool.key(aged_row[0]), found, entry);
+        if (found && entry[11:9] < 3'd7) begin
+          evict_aged(aged_row, 80, probe, entry[11:9]);
+          aged_done = 1'b1;
+        end
+      end
+      if (!pair_done) begin
+        table_read_raw(pool.key(pair_row[0]), found, entry);
+        if (found && entry[11:9] < 3'd7) begin
+          evict_unrefreshed(pair_row, 83, probe);
+          pair_done = 1'b1;
         end
       end
 
@@ -1796,6 +2040,9 @@ module veb_tb;
     set_ctrl(1'b1, 1'b0);
     if (!refreshed) begin
       fail("no refresh was tried");
+    end
+    if (!aged_done || !pair_done) begin
+      fail("the sweep did not age the rows of the eviction cases");
     end
 
     // counts and entries after the sweep; group entries that the sweep reached before their
@@ -3009,6 +3256,9 @@ module veb_tb;
              in_flight_max[TX], in_flight_max[RX]);
     $display("ready held to the credit rule from below at %0d transmit and %0d receive edges, with up to %0d and %0d headers without a decision",
              held_from_below[TX], held_from_below[RX], full_from_below[TX], full_from_below[RX]);
+    $display("skipped source lookups shown by later results: %0d", model.skips_shown);
+    $display("counter update queues: at most %0d words in macro 0 {to wire, looped back} and %0d in macro 1 {received, spoof drops} by the decisions and snapshots of this run",
+             queue_words_max[0], queue_words_max[1]);
     $display("BENCH PASS");
     $finish;
   endtask

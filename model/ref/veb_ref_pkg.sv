@@ -196,13 +196,17 @@ package veb_ref_pkg;
   // One change of what a lookup of a key returns. A lookup of a header accepted at or
   // after settle_at sees it or a later change; one whose decision leaves after
   // seen_from may see it. An unsure change (a source lookup that may have been
-  // skipped) becomes sure once a decision shows it.
+  // skipped) becomes sure once a decision shows it. A learn that only a skipped source
+  // lookup can undo carries the SOURCE_SKIPPED epoch and the command count of its header
+  // (skip_epoch -1 otherwise).
   typedef struct {
     int owner;
     int seen_from;
     int settle_at;
     bit sure;
     bit dead;
+    int skip_epoch;
+    int skip_commands;
   } change_t;
 
   typedef struct {
@@ -242,6 +246,14 @@ package veb_ref_pkg;
     // install or delete between its address phase and its completion
     bit command_busy;
     key_t command_key;
+    int commands_started;
+
+    // Skipped source lookups shown by the table: a learn of a header that passed the
+    // anti-spoof check, met no table command and is ruled out by a later result can only
+    // have been skipped, so each one raises the lower end of SOURCE_SKIPPED. The epoch
+    // counts reads and clears of SOURCE_SKIPPED, after which older learns no longer count.
+    int skip_epoch_now;
+    int skips_shown;
 
     // counters
     int unsigned status_low [STATUS_COUNT];
@@ -286,6 +298,9 @@ package veb_ref_pkg;
       last_learn.delete();
       command_busy = 0;
       command_key = '0;
+      commands_started = 0;
+      skip_epoch_now = 0;
+      skips_shown = 0;
       for (int f = 0; f < FUNCTIONS; f++) begin
         spoof_now[f] = '{enable: 0, is_tagged: 0, vlan: '0, mac: '0};
         spoof_before[f] = spoof_now[f];
@@ -382,6 +397,8 @@ package veb_ref_pkg;
       c.settle_at = settle_at;
       c.sure = sure;
       c.dead = 0;
+      c.skip_epoch = -1;
+      c.skip_commands = 0;
       history[key].push_back(c);
       while (history[key].size() > 24 && history[key][1].sure && history[key][1].settle_at + 4000 < settle_at) begin
         void'(history[key].pop_front());
@@ -429,6 +446,7 @@ package veb_ref_pkg;
             if (!history[key][i].sure && !history[key][i].dead && history[key][i].settle_at <= accepted &&
                 history[key][i].owner != owner) begin
               history[key][i].dead = 1;
+              skip_shown(history[key][i]);
               if (i == history[key].size() - 1) begin
                 undo_learn(key, history[key][i].owner, (i > 0) ? history[key][i - 1].owner : -1);
               end
@@ -437,6 +455,22 @@ package veb_ref_pkg;
         end
       end
       return 1;
+    endfunction
+
+    // a ruled-out learn that only a skip explains
+    function void skip_shown(change_t c);
+      if (c.skip_epoch == skip_epoch_now && c.skip_commands == commands_started && !command_busy &&
+          status_low[S_SOURCE_SKIPPED] < status_high[S_SOURCE_SKIPPED]) begin
+        status_low[S_SOURCE_SKIPPED]++;
+        skips_shown++;
+      end
+    endfunction
+
+    // marks the last change of a key as the learn of a header that only a skip can undo
+    function void skip_only(key_t key);
+      int last = history[key].size() - 1;
+      history[key][last].skip_epoch = skip_epoch_now;
+      history[key][last].skip_commands = commands_started;
     endfunction
 
     // A learn that a later result shows never happened leaves the table as it was
@@ -572,10 +606,10 @@ package veb_ref_pkg;
       if (skips_possible) begin
         count(S_SOURCE_SKIPPED, 1);
       end
-      learn(make_key(h.src, h.vlan, h.is_tagged), f, accepted, unsure);
+      learn(make_key(h.src, h.vlan, h.is_tagged), f, accepted, unsure, skips_possible && !outcomes[1] && !command_busy);
     endfunction
 
-    function void learn(key_t key, int f, int accepted, bit unsure);
+    function void learn(key_t key, int f, int accepted, bit unsure, bit only_skip = 0);
       int b = bank_of(key);
       int r = row_of(key);
       int w = find_way(key);
@@ -596,6 +630,9 @@ package veb_ref_pkg;
               !history[key][history[key].size() - 1].sure && history[key][history[key].size() - 1].owner == f) begin
             count(S_LEARN_WRITES, 1);
             note_change(key, f, accepted, accepted + VISIBLE_AFTER, 0);
+            if (only_skip) begin
+              skip_only(key);
+            end
             last_learn[key] = accepted;
             return;
           end
@@ -616,6 +653,9 @@ package veb_ref_pkg;
         count(S_LEARN_WRITES, unsure || pending);
         correct_row(b, r, accepted, accepted + VISIBLE_AFTER, unsure);
         place(b, r, w, key, f, 0, accepted, accepted + VISIBLE_AFTER, !unsure);
+        if (only_skip && unsure) begin
+          skip_only(key);
+        end
         apply_inject(b, r, accepted, accepted + VISIBLE_AFTER);
         last_learn[key] = accepted;
         return;
@@ -630,6 +670,9 @@ package veb_ref_pkg;
       count(S_LEARN_WRITES, unsure);
       correct_row(b, r, accepted, accepted + VISIBLE_AFTER, unsure);
       place(b, r, w, key, f, 0, accepted, accepted + VISIBLE_AFTER, !unsure);
+      if (only_skip && unsure) begin
+        skip_only(key);
+      end
       apply_inject(b, r, accepted, accepted + VISIBLE_AFTER);
       last_learn[key] = accepted;
     endfunction
@@ -768,6 +811,15 @@ package veb_ref_pkg;
       end
       if (seen_after[1] != seen_before[0]) begin
         note_change(ways[b][r][1].key, seen_after[1] ? ways[b][r][1].owner : -1, seen_from, settle_at, 1);
+      end
+    endfunction
+
+    // The bench has read the age of a key's entry, which the model does not follow while
+    // ages_unknown is set; a later learn into the row chooses its way by this age.
+    function void age_seen(key_t key, int age);
+      int w = find_way(key);
+      if (w >= 0) begin
+        ways[bank_of(key)][row_of(key)][w].age = age;
       end
     endfunction
 
@@ -943,6 +995,7 @@ package veb_ref_pkg;
       if (write && address == R_TABLE_CMD && (data[1:0] == 2'd1 || data[1:0] == 2'd2)) begin
         command_busy = 1;
         command_key = staged_key();
+        commands_started++;
       end
       if (write && address == R_SPOOF_CMD && data[1:0] == 2'd1) begin
         f = int'(spoof_index);
@@ -1011,6 +1064,9 @@ package veb_ref_pkg;
     function void clear_status(int which);
       status_low[which] = 0;
       status_high[which] = 0;
+      if (which == S_SOURCE_SKIPPED) begin
+        skip_epoch_now++;
+      end
     endfunction
 
     // value and mask that a read must match; for counters a range
@@ -1087,6 +1143,9 @@ package veb_ref_pkg;
     function void status_seen(int which, int unsigned value);
       status_low[which] = value;
       status_high[which] = value;
+      if (which == S_SOURCE_SKIPPED) begin
+        skip_epoch_now++;
+      end
     endfunction
 
     // register value as this model holds it, for a behavioural model of the design

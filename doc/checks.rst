@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The ``signoff`` command covers function, timing, layout and physical verification. A few targets of the specification and a few properties of the netlist lie outside it, and the project checks them with short scripts of its own. Each script prints one result line with its figure and exits non-zero on a miss. It also exits non-zero when it cannot run, for example on a missing tool, file or report line, or on a time-out. Each check has a second make target that feeds it a bad input from ``tests/cases`` and passes only when the check fails on it with the expected message.
+The ``signoff`` command covers function, timing, layout and physical verification. A few targets of the specification and a few properties of the netlist lie outside it, and the project checks them with short scripts of its own. Each script prints one result line with its figure and exits non-zero on a miss. It also exits non-zero when it cannot run, for example on a missing tool, file or report line, or on a time-out. Each check has a second make target that feeds it a bad input from ``tests/cases`` and passes only when the check fails on it with the expected message. The bad inputs of the two checks of the synthesized netlist, the four-state reset and the SLVT share, are also planted as ``[[fault]]`` entries of ``signoff/veb.toml``, so a whole sign-off run shows that both checks still reject them.
 
 The targets take ``BUILD`` (default ``build/veb``) and ``THREADS``, and they write their work files to ``$(BUILD)/checks``.
 

@@ -161,3 +161,47 @@ scheme = "qualified"
 from = ["hs_rdata", "hs_error"]
 modes = ["func"]
 reason = "held from the acknowledge edge until the next request; the slave loads them on the synchronized acknowledge"
+
+# Planted faults. Each patch in tests/faults/ breaks one of the design's main hazards in the RTL,
+# and the bench must catch it.
+[[fault]]
+name = "pending_bypass_removed"
+patch = "tests/faults/pending_bypass_removed.patch"
+fails = "bench"
+
+[[fault]]
+name = "row_copy_not_cleared"
+patch = "tests/faults/row_copy_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "ready_not_cleared_at_reset"
+patch = "tests/faults/ready_not_cleared_at_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "reservation_returned_late"
+patch = "tests/faults/reservation_returned_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "snapshot_over_two_cycles"
+patch = "tests/faults/snapshot_over_two_cycles.patch"
+fails = "bench"
+
+# Bad inputs of the project's own checks of the synthesized netlist (scripts/checks.mk), planted
+# in the copy's build: the check passes on the built netlist and must fail on the bad one. -o
+# keeps make from synthesizing again over the planted netlist.
+[[fault]]
+name = "xcheck_cut_reset"
+build = "sed -i -f tests/cases/xcheck_cut_reset.sed build/veb/1_synth.v"
+command = "make -o build/veb/1_synth.v check-xcheck"
+says = "samples after the init window"
+needs = ["build/veb/1_synth.v"]
+
+[[fault]]
+name = "slvt_heavy"
+build = "cp tests/cases/slvt_heavy.v build/veb/1_synth.v"
+command = "make -o build/veb/1_synth.v check-slvt"
+says = "66.7% SLVT"
+needs = ["build/veb/1_synth.v"]

@@ -60,6 +60,7 @@ The RTL is frozen at commit `d2c0c45`. The floorplan of that RTL at the specific
 | `doc/` | specification, interface, floorplan, learn engine, protocol model, verification plan, design review, project checks, integration notes |
 | `runs/` | table of runs, a record of each run that decided something, pictures |
 | `tests/cases/` | inputs that the project's checks must reject |
+| `tests/faults/` | deliberate RTL bugs that sign-off plants (`[[fault]]` in `signoff/veb.toml`); the bench must catch each |
 
 ## Tools
 

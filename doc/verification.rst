@@ -148,6 +148,7 @@ What is not checked
 - In test mode the fabric reset is driven only together with the core reset.
 - The deeper entries of the counter update queues are not reached. The queue of the spoof-drop and received counters has 15 entries, but the transmit hold at four queued words and the limit of 8 headers without a decision on each link keep it at 5 words in ``counters`` by the bound that every run computes, and the queue of macro 0 at 2 of its 4, so an update that meets the word of another function is checked only in the first entries. The surviving mutants 6, 99 and 110 below explain why the last entries cannot be reached at all.
 - The rule that no macro is accessed without a request (specification, section Clock gating and idle power), on which the idle power limit rests, is not checked. It shows only at the macros' pins, and the sign-off design check forbids the bench to reach inside the design (``design: bench/inside``), a monitor bound to the macro models included. Surviving mutants 24 and 102 break only this rule.
+- A source lookup dropped from its queue returns its pending-buffer reservation, and that return made one cycle late passes all 11 runs. It only adds a skipped source lookup while queue heads expire, and the runs in which that happens allow skips.
 - Header data is not checked for X, because Verilator has two states.
 
 Surviving mutants

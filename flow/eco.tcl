@@ -135,7 +135,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # useful skew
 # Where sizing leaves setup misses, the missed registers get their clock later through a delay
 # cell on their leaf net, when every path that they launch has room for it and their hold at FF
-# stays met. In full-4b the six endpoints left after sizing were receive control registers whose
+# stays met. Registers within the margin of a miss go with them: on full-4's database one at
+# +0.1 ps was left out and missed by 0.8 ps once routed. In full-4b the six endpoints left after sizing were receive control registers whose
 # own paths had 224 ps or more to spare, with their clock 46 ps behind the launch's under the 5%
 # OCV. Their gate's whole group could not move, since other registers in it launch paths with
 # 15 ps to spare. The delays at SS of each cell come from the balancing step of the tree.
@@ -157,7 +158,7 @@ proc worst_slack_ps {args} {
 # missed registers by leaf net
 set misses {}
 foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max 0] {
+    -endpoint_path_count 1 -slack_max $skew_margin] {
   lappend misses [sta::get_full_name [$end pin]] [sta::sta_to_db_inst [[$end pin] instance]] \
     [sta::time_sta_ui [$end slack]]
 }

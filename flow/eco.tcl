@@ -178,45 +178,61 @@ foreach {pin inst slack} $misses {
 set skew_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 dict for {leaf registers} $leaves {
-  set worst 0.0
-  set launch 1e6
-  set hold 1e6
+  set candidates {}
+  foreach {inst slack} $registers {
+    set name [$inst getName]
+    set launch [worst_slack_ps -path_delay max -scenes slow -from [get_pins $name/CLK]]
+    set hold [worst_slack_ps -path_delay min -scenes fast -to [get_cells $name]]
+    lappend candidates [list $inst $slack $launch $hold]
+  }
+
+  # The smallest cell that lifts every register with room for it past the margin. A register
+  # whose own paths or hold lack that room stays on the leaf. At FF a delay cell gives about
+  # half its delay at SS.
+  set choice ""
+  dict for {cell delay} $skew_cells {
+    set moved {}
+    foreach candidate $candidates {
+      lassign $candidate inst slack launch hold
+      if {$launch - $delay >= $skew_margin && $hold - $delay / 2.0 >= $skew_margin} {
+        lappend moved $candidate
+      }
+    }
+    if {[llength $moved] == 0} {
+      break
+    }
+    set choice $cell
+    set choice_moved $moved
+    if {[tcl::mathfunc::min {*}[lmap candidate $moved {lindex $candidate 1}]] + $delay >= $skew_margin} {
+      break
+    }
+  }
+  set worst [tcl::mathfunc::min {*}[lmap candidate $candidates {lindex $candidate 1}]]
+  set summary [format "eco: useful skew on %s: %d registers, worst capture %.1f ps" \
+    $leaf [llength $candidates] $worst]
+  if {$choice eq ""} {
+    puts "$summary; no register has room, left as it is"
+    continue
+  }
+
   set pins {}
   set x 0.0
   set y 0.0
-  foreach {inst slack} $registers {
-    set name [$inst getName]
-    set worst [expr {min($worst, $slack)}]
-    set launch [expr {min($launch, [worst_slack_ps -path_delay max -scenes slow -from [get_pins $name/CLK]])}]
-    set hold [expr {min($hold, [worst_slack_ps -path_delay min -scenes fast -to [get_cells $name]])}]
-    lappend pins [get_pins $name/CLK]
+  foreach candidate $choice_moved {
+    set inst [lindex $candidate 0]
+    lappend pins [get_pins [$inst getName]/CLK]
     lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / double($dbu) / ([llength $registers] / 2)}]
-    set y [expr {$y + $pin_y / double($dbu) / ([llength $registers] / 2)}]
-  }
-  set choice ""
-  dict for {cell delay} $skew_cells {
-    if {$choice eq "" && $delay >= $skew_margin - $worst} {
-      set choice $cell
-      set choice_delay $delay
-    }
-  }
-  set summary [format "eco: useful skew on %s: %d registers, worst capture %.1f ps, launch %.1f ps, hold at FF %.1f ps" \
-    $leaf [llength $pins] $worst $launch $hold]
-  # At FF a delay cell gives about half its delay at SS.
-  if {$choice eq "" || $launch - $choice_delay < $skew_margin
-      || $hold - $choice_delay / 2.0 < $skew_margin} {
-    puts "$summary; left as it is"
-    continue
+    set x [expr {$x + $pin_x / double($dbu) / [llength $choice_moved]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $choice_moved]}]
   }
   set name useful_skew_$skew_buffers
   insert_buffer -buffer_cell $choice -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
-  [[[lindex $registers 0] findITerm CLK] getNet] setSigType CLOCK
+  [[[lindex $choice_moved 0 0] findITerm CLK] getNet] setSigType CLOCK
   set_dont_touch [get_cells $name]
   lappend clock_cells $name
   incr skew_buffers
-  puts "$summary; $choice inserted"
+  puts "$summary; $choice inserted for [llength $choice_moved] of them"
 }
 timing_summary "eco useful skew, $skew_buffers delay cells" $reports/eco_timing.txt
 

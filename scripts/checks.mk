@@ -15,9 +15,10 @@ endef
 
 .PHONY: checks check-xcheck check-xcheck-bad check-slvt check-slvt-bad check-utilization check-utilization-bad \
 	check-power-ratio check-power-ratio-bad check-scan-shift check-scan-shift-bad check-clock check-clock-bad \
-	check-bank-slack check-bank-slack-bad check-views check-views-bad
+	check-bank-slack check-bank-slack-bad check-views check-views-bad check-idle-access check-idle-access-bad
 
-checks: check-xcheck check-slvt check-utilization check-power-ratio check-scan-shift check-clock check-bank-slack check-views
+checks: check-xcheck check-slvt check-utilization check-power-ratio check-scan-shift check-clock check-bank-slack check-views \
+	check-idle-access
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -110,3 +111,18 @@ check-views-bad: | $(CHECKS_DIR)
 	sed -f tests/cases/views_cut_port.sed views/veb_slow.lib > $(CHECKS_DIR)/veb_slow_cut.lib
 	@! cmp -s views/veb_slow.lib $(CHECKS_DIR)/veb_slow_cut.lib || { echo "the case cut nothing"; exit 1; }
 	$(call expect_failure,VIEWS_LIB=$(CHECKS_DIR)/veb_slow_cut.lib $(VIEWS_READBACK),tx_hdr_ready is unconstrained)
+
+# macro accesses in the idle windows of the aging run, counted by a checker bound to the macro models
+IDLE_ACCESS = tclsh scripts/idle_access.tcl -jobs $(THREADS)
+
+check-idle-access: | $(CHECKS_DIR)
+	$(IDLE_ACCESS) -work $(CHECKS_DIR)/idle_access
+
+# a copy of the RTL with every bank's request valid held high
+check-idle-access-bad: | $(CHECKS_DIR)
+	rm -rf $(CHECKS_DIR)/idle_access_bad
+	mkdir -p $(CHECKS_DIR)/idle_access_bad/rtl
+	cp rtl/*.sv $(CHECKS_DIR)/idle_access_bad/rtl/
+	sed -f tests/cases/idle_bank_always_valid.sed rtl/veb_xbar_req.sv > $(CHECKS_DIR)/idle_access_bad/rtl/veb_xbar_req.sv
+	@! cmp -s rtl/veb_xbar_req.sv $(CHECKS_DIR)/idle_access_bad/rtl/veb_xbar_req.sv || { echo "the case changed nothing"; exit 1; }
+	$(call expect_failure,$(IDLE_ACCESS) -work $(CHECKS_DIR)/idle_access_bad -rtl $(CHECKS_DIR)/idle_access_bad/rtl,bank accesses outside sweep visits)

@@ -3,7 +3,7 @@ Project checks
 
 The ``signoff`` command covers function, timing, layout and physical verification. A few targets of the specification and a few properties of the netlist lie outside it, and the project checks them with short scripts of its own. Each script prints one result line with its figure and exits non-zero on a miss. It also exits non-zero when it cannot run, for example on a missing tool, file or report line, or on a time-out. Each check has a second make target that feeds it a bad input from ``tests/cases`` and passes only when the check fails on it with the expected message. The bad inputs of the two checks of the synthesized netlist, the four-state reset and the SLVT share, are also planted as ``[[fault]]`` entries of ``signoff/veb.toml``, so a whole sign-off run shows that both checks still reject them.
 
-The targets take ``BUILD`` (default ``build/veb``) and ``THREADS``, and they write their work files to ``$(BUILD)/checks``. The read-back of the hand-off abstracts reads only committed files.
+The targets take ``BUILD`` (default ``build/veb``) and ``THREADS``, and they write their work files to ``$(BUILD)/checks``. The read-back of the hand-off abstracts reads only committed files, and the idle access check only the sources.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +54,11 @@ The targets take ``BUILD`` (default ``build/veb``) and ``THREADS``, and they wri
      - the model reads, its pins are the LEF's, no port unconstrained
      - ``make check-views``
      - ``make check-views-bad``: the slow model without its output ``tx_hdr_ready`` (``views_cut_port.sed``)
+   * - macro accesses in idle
+     - Accesses of each macro (chip enable at a clock edge) in the idle windows of the testbench's ``aging`` run, on the RTL, counted by a checker bound to the four macro models
+     - none on the anti-spoof and counter macros, and on the banks only the sweep's visits, as the specification states them (Clock gating and idle power)
+     - ``make check-idle-access``
+     - ``make check-idle-access-bad``: the RTL with every bank's request valid held high in the request crossbar (``idle_bank_always_valid.sed``)
 
 Simulation of netlists
 ----------------------
@@ -83,6 +88,49 @@ The project's testbench does not compile in Icarus (it uses unpacked structures 
 OpenSTA reads the activity of each window from its VCD and reports power at the typical corner with the functional SDC's clocks. The standard-cell figure is the sum of the sequential, combinational and clock groups, so macro power is left out. The check fails when fewer than 95% of the pins get an activity from the VCD, which happens when the VCD and the netlist differ.
 
 On the synthesized netlist the clock is ideal and there is no clock tree, so its buffers are missing from both runs. That figure is an estimate and the check must be repeated on the routed netlist with its extracted parasitics (``POWER_NETLIST``, ``POWER_SPEF``).
+
+Macro accesses in idle
+----------------------
+
+The rule that no macro is accessed without a request shows only at the macro pins, and the sign-off bench may not look inside the design. So we build the project's testbench again with Verilator (``--binary --timing``) together with ``tests/idle_access.sv``, which binds a counter to every port of the four macro models and a window monitor to ``veb``. The testbench file is the one that sign-off runs, unchanged, and the clock gate takes its model from ``tb/cells``.
+
+A core cycle is quiet when no header is offered on either link, no decision leaves, no AHB transfer is in its address or data phase, and the core is out of reset and table clearing. An idle window opens after 64 quiet cycles, which leaves time for the learns, refreshes and counter updates of the last headers to land, and it closes at the first cycle that is not quiet. The check fails when, in any window:
+
+- the anti-spoof or a counter macro is accessed,
+- a bank macro is accessed outside a sweep visit, which is a read of one row followed within 16 edges by a write of the same row, with no other access of that macro in between,
+- two visits start fewer than ``SWEEP_INTERVAL`` cycles apart, or a window holds more than one read for every ``SWEEP_INTERVAL`` cycles (one more write is allowed for a visit that read its row before the window opened),
+- a bank is accessed at all while ``CTRL.age`` is clear.
+
+It also fails when the testbench does not build, when the run does not end with ``BENCH PASS``, when it finds no window or no window with the sweep running, and on a line of the checker that it cannot read.
+
+The ``aging`` run waits about 512 cycles between its reads of the stale entry, with the sweep running at ``SWEEP_INTERVAL`` 2, so it gives windows of about 440 cycles with the sweep at its fastest. The other runs give no window, apart from two windows of one cycle in ``learn``. The figures of ``make check-idle-access`` on the RTL of commit ``fc8aa5e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL
+     - bad input
+   * - idle windows, cycles
+     - 97, 42,564
+     - 97, 42,564
+   * - 256x128 reads, writes
+     - 7,092, 7,082
+     - 333,430, 7,082
+   * - 256x32 reads, writes
+     - 7,092, 7,082
+     - 333,430, 7,082
+   * - anti-spoof, counter accesses
+     - 0, 0
+     - 0, 0
+   * - sweep visits, closest start to start
+     - 7,082, 6 cycles
+     - 32, 6 cycles
+   * - bank accesses outside a visit
+     - 0
+     - 666,776
+
+Ten windows end between a visit's read and its write, hence the ten extra reads. At ``SWEEP_INTERVAL`` 2 the update port, not the sweep timer, spaces the visits (6 cycles apart), so a timer that started visits early would only show at a longer interval, which this run does not use. The window monitor reads ``rst``, ``init_busy``, ``age_enable`` and ``sweep_interval`` inside ``veb``, so the check runs on the RTL only.
 
 Scan shift and clock tree
 -------------------------

@@ -147,7 +147,7 @@ What is not checked
 - The rule that a refused learn is never seen is checked for learns refused at their source lookup. A learn that waits in the pending buffer and is refused at its row write is seen by lookups while it waits, as the 16-cycle visibility rule requires, so the two rules of the specification meet there and the testbench accepts either outcome.
 - In test mode the fabric reset is driven only together with the core reset.
 - The deeper entries of the counter update queues are not reached. The queue of the spoof-drop and received counters has 15 entries, but the transmit hold at four queued words and the limit of 8 headers without a decision on each link keep it at 5 words in ``counters`` by the bound that every run computes, and the queue of macro 0 at 2 of its 4, so an update that meets the word of another function is checked only in the first entries. The surviving mutants 6, 99 and 110 below explain why the last entries cannot be reached at all.
-- The rule that no macro is accessed without a request (specification, section Clock gating and idle power), on which the idle power limit rests, is not checked. It shows only at the macros' pins, and the sign-off design check forbids the bench to reach inside the design (``design: bench/inside``), a monitor bound to the macro models included. Surviving mutants 24 and 102 break only this rule.
+- The rule that no macro is accessed without a request (specification, section Clock gating and idle power), on which the idle power limit rests, is not checked by this testbench, and the sign-off mutant score does not see it. It shows only at the macros' pins, and the sign-off design check forbids the bench to reach inside the design (``design: bench/inside``), a monitor bound to the macro models included. The project's own check ``make check-idle-access`` covers it instead: it builds this testbench with a checker bound to the macro models and counts the accesses in the idle windows of the ``aging`` run (Project checks, section Macro accesses in idle). Surviving mutants 24 and 102 break only this rule.
 - A source lookup dropped from its queue returns its pending-buffer reservation, and that return made one cycle late passes all 11 runs. It only adds a skipped source lookup while queue heads expire, and the runs in which that happens allow skips.
 - Header data is not checked for X, because Verilator has two states.
 
@@ -156,7 +156,7 @@ Surviving mutants
 
 On the frozen RTL, ``make ci-function`` catches 25 of the 30 mutants drawn over all modules, one fewer than the 26 required, and 14 of the 20 drawn in control logic, as many as required. We looked for a stimulus that shows each survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
 
-Mutants 24 and 102 break the rule that no macro is accessed without a request. A monitor bound to the four macro models, which keep their module names in the netlists, counted the accesses of each kind in two idle windows of the ``latency`` run (400 cycles with the sweep off, 640 cycles at ``SWEEP_INTERVAL`` 16). It saw none, and 40 reads and 40 writes of each table macro for the sweep, on the RTL, on the synthesized netlist and on the routed netlist of the frozen design, and it caught both mutants, which made 26 of 30 and 15 of 20. It cannot stay in the bench, because the sign-off design check fails any bench that reaches inside the design, and a ``bind`` does.
+Mutants 24 and 102 break the rule that no macro is accessed without a request. The bench cannot watch the macro pins, because the sign-off design check fails any bench that reaches inside the design, and a ``bind`` does. The project's own check ``make check-idle-access`` binds its checker outside the bench and fails on its bad input, which makes the change of mutant 24 in every bank. The sign-off command does not run that check, so both mutants still count as survivors in its score.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ Mutants 24 and 102 break the rule that no macro is accessed without a request. A
      - In that cycle the update port is still busy with the step just started, which takes at least five cycles, so no step can start then and later steps start at the same edges. Only an interval rewritten while a step runs moves the next step by one cycle, which the lower bound on a pass allows and no lookup can resolve.
    * - 24
      - In the request crossbar, one bank's request valid is always set.
-     - The bank reads row 0 in every cycle that no requester is granted. A return register takes read data only at the edge after a granted access, which the idle reads neither delay nor replace, so only the macro pins and the power change. The specification rules the idle reads out, but the bench may not watch the macro pins (see above).
+     - The bank reads row 0 in every cycle that no requester is granted. A return register takes read data only at the edge after a granted access, which the idle reads neither delay nor replace, so only the macro pins and the power change. The specification rules the idle reads out, but the bench may not watch the macro pins (see above), and ``make check-idle-access`` does.
 
 Survivors of the control draw:
 

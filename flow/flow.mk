@@ -130,7 +130,8 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(VIEW
 # Everything from a clean checkout to GDS and views, then the sign-off command and the project's
 # own checks on the final database. The checks run even when the command fails, and the target
 # fails if either does. signoff/veb.toml reads build/veb, so BUILD must stay at its default.
-OWN_CHECKS = check-xcheck check-slvt check-utilization check-power-ratio check-scan-shift check-clock check-bank-slack check-views
+OWN_CHECKS = check-xcheck check-slvt check-utilization check-power-ratio check-scan-shift check-clock check-bank-slack check-views \
+	check-idle-access
 
 signoff: $(FINAL).gds views
 	@test "$(BUILD)" = build/veb || { echo "signoff reads build/veb; run it with the default BUILD"; exit 1; }

@@ -171,6 +171,14 @@ gate arrive within about 15 ps of each other. In run ``full-4`` the group means 
 426.9 ps and 264 cells do the balancing. They run with the ungated clock, and the idle share of
 standard-cell power was 8.9%. Later timing repair leaves the clock network alone.
 
+The ECO stage on the routed block adds the only exception. Where sizing on the extracted
+parasitics leaves a register short of setup, or within 5 ps of it, the register's clock pin is
+moved from its leaf net to a small buffer (BUFx2, about 22 ps at the slow corner) on that net,
+provided the paths that the register launches keep 5 ps after the delay and its hold at the fast
+corner keeps 5 ps after half of it. The worst paths end in small control groups of the two
+ingress units, whose own outgoing paths have 200 ps or more to spare, so a few such cells close
+what sizing cannot.
+
 Scan
 ----
 

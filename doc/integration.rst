@@ -35,9 +35,10 @@ and hide hold misses at the chip level.
 
 - The SDC of each mode is the project's SDC as sign-off reads it, written out whole by
   ``write_sdc`` at the slow corner. It needs no helper script: the port budgets name their reference
-  register (``u_rx_ingress.dst_entry[80]$_DFF_P_/CLK`` for ``clk`` and ``hrdata[13]$_SDFF_PN0_/CLK``
-  for ``hclk`` in run ``full-4b``). Read on the final database with its parasitics, the functional one
-  gives sign-off's worst slacks at SS (setup -13.2 ps, hold 36.2 ps). The shift one times as the
+  register (``e4_data[524]$_DFF_P_/CLK`` for ``clk`` and ``hrdata[13]$_SDFF_PN0_/CLK`` for ``hclk``
+  in run ``full-4c``). Read on the final database of run ``full-4b`` with its parasitics, the
+  functional one gave sign-off's worst slacks at SS of that run (setup -13.2 ps, hold 36.2 ps); this
+  comparison was not repeated on ``full-4c``. The shift one times as the
   project's SDC does in OpenSTA, whose worst setup slack at SS (4,710.6 ps) is not sign-off's
   (4,551.3 ps), most likely because OpenSTA passes no edge through a clock gate whose test enable is
   held high and leaves its registers untimed, where sign-off times them.
@@ -49,8 +50,8 @@ and hide hold misses at the chip level.
   models list ``VDD`` and ``VSS`` as inputs without arcs: connect them as supplies.
 - The library ``comment`` of each model gives the early and late arrival of the clock at the
   reference registers of the port budgets, at that corner and without the clock port's driver:
-  ``clk`` 338.9 to 395.2 ps and ``hclk`` 104.2 to 124.4 ps at SS, 202.3 to 233.4 ps and 62.3 to
-  73.4 ps at FF. The chip's registers at the other end of a link must see their clock that long after
+  ``clk`` 339.9 to 394.4 ps and ``hclk`` 104.2 to 124.4 ps at SS, 202.3 to 233.4 ps and 62.3 to
+  73.4 ps at FF in run ``full-4c``. The chip's registers at the other end of a link must see their clock that long after
   the block's clock pin (the late figure for setup, the early one for hold).
 
 Read-back of the abstracts
@@ -69,24 +70,24 @@ case analysis) and the ports without function under ``[[allow]]`` in ``signoff/v
 ``make check-views-bad`` feeds it the slow model without the output ``tx_hdr_ready``
 (``tests/cases/views_cut_port.sed``), on which it must fail.
 
-Worst slack of each interface group in ps, from the abstracts of run ``full-4b``:
+Worst slack of each interface group in ps, from the abstracts of run ``full-4c``:
 
 ================  ====  ==========  =========  ==========  =========
 group             side  setup, SS   hold, SS   setup, FF   hold, FF
 ================  ====  ==========  =========  ==========  =========
-transmit header   in    43.2        77.3       218.3       37.6
-transmit header   out   183.6       238.2      293.4       124.0
-receive header    in    38.5        82.4       204.8       41.7
-receive header    out   157.7       218.6      274.5       106.5
-decisions         out   0.3         202.7      228.7       95.0
-scan              in    131.9       70.1       260.5       41.7
-scan              out   43.0        231.4      204.2       126.8
+transmit header   in    43.8        78.4       218.2       37.6
+transmit header   out   182.7       237.3      293.3       124.1
+receive header    in    48.7        83.1       208.6       41.4
+receive header    out   157.3       217.3      274.5       106.6
+decisions         out   0.1         201.7      229.0       95.0
+scan              in    132.7       71.1       261.0       41.7
+scan              out   41.8        230.4      203.9       126.8
 AHB-Lite          in    550.1       64.7       860.9       23.4
 AHB-Lite          out   976.9       94.1       1075.3      37.8
 core reset        in    (1073.2)    \-         (987.7)     \-
 ================  ====  ==========  =========  ==========  =========
 
-These figures are estimates. Port by port against sign-off's on the full layout, at SS, the
+These figures are estimates. Port by port against sign-off's on the full layout of run ``full-4b``, at SS, the
 read-back gives inputs -16 to +46 ps of setup slack more (median +36) and +7 to +30 ps of hold slack
 more, and outputs 16 to 21 ps of setup slack less and 27 to 48 ps of hold slack more; at FF the
 differences are about half. The reasons:
@@ -128,26 +129,26 @@ Round trip and idle power
 -------------------------
 
 The bank round trip has the same four cycles for every bank. Its setup slack at the slow corner
-with extracted parasitics, from run ``full-4b`` (``make check-bank-slack``), is:
+with extracted parasitics, from run ``full-4c`` (``make check-bank-slack``), is:
 
 ====  ==============================  ===============================  ==========
 bank  address, E2 to E3 (ps)          read data, E3 to E4 (ps)         round trip
 ====  ==============================  ===============================  ==========
-0     172.3                           297.3                            172.3
-1     164.3                           283.0                            164.3
-2     179.2                           301.7                            179.2
-3     205.4                           315.5                            205.4
-4     108.4                           210.7                            108.4
-5     108.0                           183.1                            108.0
-6     263.9                           272.4                            263.9
-7     260.5                           231.4                            231.4
+0     172.2                           298.0                            172.2
+1     165.1                           283.2                            165.1
+2     179.2                           301.9                            179.2
+3     205.4                           314.1                            205.4
+4     108.3                           210.8                            108.3
+5     107.9                           183.2                            107.9
+6     263.8                           272.5                            263.8
+7     260.4                           231.5                            231.5
 ====  ==============================  ===============================  ==========
 
 The figures rest on the typical-only SRAM views, derated by 10%, and are estimates.
 
 The idle-to-load ratio of standard-cell power in the same run, from simulated activity on the
-routed netlist with its extracted parasitics (``make check-power-ratio``), is 8.9%: 1.385 mW in
-idle against 15.570 mW under load, at the typical corner. The limit is 15%.
+routed netlist with its extracted parasitics (``make check-power-ratio``), is 8.8%: 1.375 mW in
+idle against 15.580 mW under load, at the typical corner. The limit is 15%.
 
 The last three sections are written from a finished run by ``make integration-figures`` (see
 the first line of ``doc/integration_figures.rst``), and each names its run.

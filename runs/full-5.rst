@@ -1,0 +1,77 @@
+Run full-5: the current flow from a clean build folder
+======================================================
+
+``make signoff THREADS=8`` from a clean build folder on the frozen RTL of ``d2c0c45``. The run
+started on ``4c43b43``. Before each later stage began, the checkout moved to the commits that
+followed (``5f37bd9``, ``b344140``, ``4bbc984``), which changed no stage input before the ECO
+stage, so its synthesis through routing are those of ``4bbc984``, and its ECO stage ran the
+useful-skew step of ``4bbc984``. It is the first whole run with the correlated global-route
+estimate, the SDC read again on each set of parasitics and 10 ps hold margins. Slack figures
+rest on the typical-only SRAM views and are estimates.
+
+It stopped in the ECO stage, with 737 violations left by the detailed router, so it has no
+finish stage, views or sign-off.
+
+Stages
+------
+
+::
+
+  clock balance: 264 delay cells, means 404.9 to 426.9 ps after
+  cts before repair: slow setup wns -94.0 ps, tns -31252.4 ps
+  [INFO RSZ-0032] Inserted 968 hold buffers.
+  cts: slow setup wns -0.7 ps, tns -1.2 ps
+  global route: slow setup wns -92.6 ps, tns -38001.1 ps
+  global route repaired: slow setup wns -33.6 ps, tns -4071.1 ps
+  route: 0 violations left by the detailed router
+  eco before: slow setup wns -41.4 ps, tns -1895.1 ps
+  eco setup pass 1: slow setup wns -17.0 ps, tns -58.6 ps
+  eco: useful skew on clknet_1_1__leaf_u_rx_ingress.control_clk: 5 registers, worst capture -17.0 ps; HB1xp67_ASAP7_75t_L inserted for 2 of them
+  eco: useful skew on clknet_1_0__leaf_u_rx_ingress.control_clk: 2 registers, worst capture -14.4 ps; BUFx2_ASAP7_75t_L inserted for 1 of them
+  eco: wires of _01308_ destroyed for DRT-1231 at gen_cmp\[0\].u_cmp.pending_func\[40\]$_DFFE_PP_/SI
+  eco after: slow setup wns -19.4 ps, tns -51.5 ps
+  eco: 737 violations left by the detailed router; 38.4 minutes
+
+=====================================  ================  ================
+figure                                 full-4            full-5
+=====================================  ================  ================
+hold buffers after the tree stage      5,435             968
+hold buffers after global route        5,579             1,102
+setup at CTS, after repair             not recorded      -0.7 ps
+setup at global route, before repair   -56.2 ps          -92.6 ps
+setup at global route, after repair    -10.9 ps          -33.6 ps
+setup before the ECO stage, extracted  -36.5 ps          -41.4 ps
+setup after the ECO stage, extracted   -13.2 ps          -19.4 ps (737 DRC)
+=====================================  ================  ================
+
+What it shows
+-------------
+
+The hold margins of 10 ps at the tree stage and after global route, set from the measured
+difference between the estimate and extraction (``runs/correlation.rst``), cut the hold buffers
+from 5,579 to 1,102, and the ECO stage then needed 13 more at FF.
+
+The correlated estimate did not bring the route stage's figure close to extraction. Global
+route read -33.6 ps after its repair and extraction -41.4 ps, 7.8 ps worse, where full-4, on the
+kit's capacitance, read -10.9 and -36.5 ps. Before its repair, global route read -92.6 ps here
+against -56.2 ps in full-4, so the estimate now sees most of what extraction sees, but the
+repair on it gained less. Setup before the ECO stage came out 4.9 ps worse than full-4's, and the
+repair at the tree stage, on placement estimates with the kit's capacitance, reached -0.7 ps
+before global route lost 92 ps of it. The tree stage's repair still works on a far more
+optimistic estimate than the one after it.
+
+In the ECO stage, sizing reached -17.0 ps. The useful-skew step found room for only three of
+the seven short registers in the receive control group: the others launch paths or have hold at
+FF without room for the delay. The detailed router then stopped on a scan input without an
+access point (DRT-1231). The stage destroyed that net's wires and ran the router again, as it
+does, but the second run started from the first run's partial wiring with 7,673 violations and
+settled at 737 (295 end-of-line keep-out, 229 shorts, 88 spacing) over 64 iterations.
+
+Next
+----
+
+- The ECO stage's retry after DRT-1231 should start from the database as it was before the
+  first detailed route, not from the aborted router's wiring.
+- The tree stage repairs on an estimate that misses the global route's by 92 ps. Its estimate
+  should carry the same correlated capacitance, so that the repair there works on what sign-off
+  sees.

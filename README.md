@@ -4,42 +4,42 @@
 
 ![routed block, cells coloured by unit](runs/routed.png)
 
-The design is **not signed off**. The best run (`full-4b`, full-4's routed database through the ECO stage of `6b265ef`) gave SIGNOFF OPEN with 26 checks passed: setup misses by 13.2 ps at SS on 6 of 15,269 endpoints, and the mutant score is 25 of 30 against 26, both open in `signoff/pending`. Every other check, DRC, LVS, routing, grid, IR drop, clocks, slew and the bench on the netlist among them, passed. The status of each target is in the table below.
+The design is **not signed off**. The best run, `full-4c` (full-4's routed database through the ECO stage of `b344140`), gives SIGNOFF OPEN: every check passes, setup and hold at every corner and DRC, LVS, routing, grid, IR drop, clocks and the bench on the netlists among them, except the mutant score, which is 25 of 30 against 26 and stands open in `signoff/pending`. Every own check passes on it. It is not one `make signoff` from a clean build folder: its stages through routing ran on the flow of `10d346d` (see Open, and why).
 
 ## Targets and measured results
 
-Figures at the slow corner rest on the typical-only SRAM views and are estimates. "Run" names the record in `runs/` and the commit it ran on. `full-4` ran the frozen RTL of `d2c0c45` with the flow of `10d346d` through routing; `full-4b` took full-4's routed database through the ECO stage of `6b265ef` and the finish stage of `5efb963`.
+Figures at the slow corner rest on the typical-only SRAM views and are estimates. "Run" names the record in `runs/`. `full-4` ran the frozen RTL of `d2c0c45` with the flow of `10d346d` through routing; `full-4c` took full-4's routed database through the ECO, finish and view steps of `b344140`, and its sign-off figures were recorded in `runs/signoff.csv`.
 
 | target (the specification's) | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at SS with OCV and uncertainty | 840 ps, slack at least 0 | -13.2 ps after extraction, 6 of 15,269 endpoints, TNS -42.6 ps (-36.5 ps before the ECO stage): **missed** | full-4b (d2c0c45, 10d346d, 6b265ef) |
-| hold at FF and SS | slack at least 0 | +7.9 ps (FF), +36.2 ps (SS), with 5,579 hold buffers | full-4b |
-| transmit throughput | at most 2.0 cycles per header | 2.000 | sign-off bench, full-4b |
-| receive throughput | at most 2.0 cycles per header | 2.000 | sign-off bench, full-4b |
-| header-to-decision latency, uncontended | at most 10 cycles | 7 | sign-off bench, full-4b |
-| bank round trip | identical for every bank, at most 4 cycles | 4 cycles for every bank by construction; worst setup slack 108.0 ps (bank 5), extracted | check-bank-slack, full-4b |
-| idle-to-load standard-cell power | at most 15% | 8.9% (1.385 over 15.570 mW), routed netlist with its SPEF | check-power-ratio, full-4b |
-| SLVT share of cells | at most 35% | 13.1% | check-slvt, full-4b |
-| starting utilization, square outline | 52% | 52.58% with taps at the floorplan; 56.27% final | check-utilization, full-4b |
-| outline frozen at RTL freeze | at most 41,445 um2 | 41,444.8 um2 (203.58 um square) | sign-off goals, full-4b |
-| signal layers | M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only | sign-off routing, full-4b |
-| static IR drop | at most 3% a rail | 1.95% (13.6 mV), fed at the M9 supply pins | sign-off ir, full-4b |
-| port registers from the mean clock arrival | 5% of the period or 30 ps (42 ps on clk) | 35.8 ps (clk, SS), 28.0 ps (clk, FF) | sign-off clocks, full-4b |
-| slew, capacitance, fanout | at most 320 ps | no pin over, every mode and corner | sign-off electrical, full-4b |
-| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing, full-4b |
-| cells | about 50,000, at most 100,000 | 36,253 synthesized, 40,813 placed, 48,394 final (without taps) | full-4b |
-| bench coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off coverage, full-4b |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 14 of 20: **open** | sign-off mutants, full-4b |
-| scan | every chain shifts | 8 chains, 6,735 flops | check-scan-shift, full-4b |
+| core clock, setup at SS with OCV and uncertainty | 840 ps, slack at least 0 | +0.95 ps after extraction (-36.5 ps before the ECO stage, -14.6 ps after its sizing) | full-4c (d2c0c45, 10d346d, b344140) |
+| hold at FF and SS | slack at least 0 | +5.0 ps (FF), +11.1 ps (SS), with 5,582 hold buffers | full-4c |
+| transmit throughput | at most 2.0 cycles per header | 2.000 | sign-off bench, full-4c |
+| receive throughput | at most 2.0 cycles per header | 2.000 | sign-off bench, full-4c |
+| header-to-decision latency, uncontended | at most 10 cycles | 7 | sign-off bench, full-4c |
+| bank round trip | identical for every bank, at most 4 cycles | 4 cycles for every bank by construction; worst setup slack 107.9 ps (bank 5), extracted | check-bank-slack, full-4c |
+| idle-to-load standard-cell power | at most 15% | 8.8% (1.375 over 15.580 mW), routed netlist with its SPEF | check-power-ratio, full-4c |
+| SLVT share of cells | at most 35% | 13.1% | check-slvt, full-4c |
+| starting utilization, square outline | 52% | 52.58% with taps at the floorplan; 56.27% final | check-utilization, full-4c |
+| outline frozen at RTL freeze | at most 41,445 um2 | 41,444.8 um2 (203.58 um square) | sign-off goals, full-4c |
+| signal layers | M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only | sign-off routing, full-4c |
+| static IR drop | at most 3% a rail | 1.95% (13.6 mV), fed at the M9 supply pins | sign-off ir, full-4c |
+| port registers from the mean clock arrival | 5% of the period or 30 ps (42 ps on clk) | 35.5 ps (clk, SS), 27.8 ps (clk, FF) | check-clock, full-4c |
+| slew, capacitance, fanout | at most 320 ps | no pin over, every mode and corner | sign-off electrical, full-4c |
+| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing, full-4c |
+| cells | about 50,000, at most 100,000 | 36,253 synthesized, 48,406 final (without taps) | full-4c |
+| bench coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off coverage, full-4c |
+| mutants | 26 of 30, 14 of 20 | 25 of 30, 14 of 20: **open** | sign-off mutants, full-4c |
+| scan | every chain shifts | 8 chains, 6,735 flops | check-scan-shift, full-4c |
+| no macro access in idle | the specification's rule behind the idle limit | none outside the sweep's visits (RTL) | check-idle-access, CI on 4241e17 |
 
 Open, and why:
 
-- Setup misses by 13.2 ps on 6 endpoints. The worst path runs from the E2 request row through the same-row merge and the grant back to the receive requester's waiting state, through 23 cells that are all SLVT, and with the 5% OCV its capture group's clock comes about 46 ps before its launch group's. The ECO stage's sizing and swaps stop at -14.6 ps on the SPEF (`runs/full-4b.rst`). Delaying that capture group's gate where its own paths have slack, or one level less logic in that path (an RTL change after freeze, with this record as its reason), are the next steps.
+- Mutants: 25 of 30 against 26, after three attempts. By reasoning, none of the five survivors can be seen at the ports as the interface specifies them: survivor 6 needs a counter queue depth that traffic does not reach, survivor 11 moves ready only where the interface leaves the order free, two leave every port trace unchanged, and survivor 24 breaks the rule that no macro is accessed without a request, which shows only at the macro pins. A monitor of those pins catches it, but the sign-off design check refuses a bench that reaches inside the design, so the monitor runs as the own check `make check-idle-access` (`doc/verification.rst`, `signoff/pending`).
+- full-4c is not a clean whole run. Setup closes only through the ECO stage's useful skew (`runs/full-4c.rst`), on a routed database of the flow of `10d346d`. The current flow's own whole run, `full-5` (`runs/full-5.rst`), reads -41.4 ps before its ECO stage, where full-4 read -36.5 ps, although its global-route estimate now carries the extracted capacitance.
 - The gated subtrees are balanced to within 22 ps of each other at SS by a measured step after the tree (`runs/cts-balance.rst`), but the insertion delay did not come down: the latest groups (the bank macro gates and the learn engine's entry group) set it.
-- The global-route estimate now takes 1.15 times the kit's wire capacitance on M2 to M7, which matches extraction on the 200 worst endpoints of full-2 (`runs/correlation.rst`). On full-3's tree database the route stage then reads -47.0 ps after its repair, below its own -25 ps floor, so a full run of the current flow may stop after global route unless `ROUTE_SETUP_FLOOR_PS` is lowered. The stages also read the SDC again on their parasitics, as sign-off does, and the hold margins are 10 ps. None of these changes after full-4 has been through a full run.
-- Mutants: by reasoning, none of the five survivors can be seen at the ports as the interface specifies them: survivor 6 needs a counter queue depth that traffic does not reach, survivor 11 moves ready only where the interface leaves the order free, and three leave every port trace unchanged (`doc/verification.rst`, `signoff/pending`).
-- Bank count. `BANKS` = 8: as placed, full-2 has 53,278 cells and full-4b 48,394, nearest the estimate of 50,000 (`runs/synth-count.rst`).
-- IR drop is fed at the block's M9 supply pins. The chip's own share of the drop comes on top.
+- Bank count. `BANKS` = 8: as placed, full-2 has 53,278 cells and full-4c 48,406, nearest the estimate of 50,000 (`runs/synth-count.rst`).
+- IR drop is fed at the block's M9 supply pins. The chip's own share of the drop comes on top (`doc/integration.rst`).
 
 ## RTL freeze
 

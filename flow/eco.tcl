@@ -1,6 +1,7 @@
 # ECO: repair the routed block on its extracted parasitics, then place and route the changes
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
+source [file join [file dirname [info script]] eco_report.tcl]
 
 set start_time [clock seconds]
 read_db $::env(ROUTE_DB)
@@ -12,36 +13,6 @@ set build [file dirname $::env(ECO_DB)]
 set top $::env(DESIGN_TOP)
 set block [ord::get_db_block]
 file delete $reports/eco_timing.txt
-
-# Slack, electrical violators and worst paths, appended to the ECO report
-proc report_stage {stage file} {
-  timing_summary $stage $file
-
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set text [sta::redirect_string_end]
-  array set violators {slew 0 capacitance 0 fanout 0}
-  set check ""
-  foreach line [split $text \n] {
-    regexp {^max (slew|capacitance|fanout)} $line -> check
-    if {$check ne "" && [string match *VIOLATED* $line]} {
-      incr violators($check)
-    }
-  }
-  set summary [format "%s: %d slew, %d capacitance, %d fanout violators" \
-    $stage $violators(slew) $violators(capacitance) $violators(fanout)]
-  puts $summary
-
-  set handle [open $file a]
-  puts $handle $summary
-  puts $handle $text
-  close $handle
-  sta::redirect_file_append_begin $file
-  report_checks -path_delay max -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -digits 1
-  report_design_area
-  sta::redirect_file_end
-}
 
 # Pins of a net, as instance/pin and port names
 proc net_pins {net} {
@@ -334,64 +305,9 @@ close $handle
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# detailed route
-# On a routed block the router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch. That net's wires are destroyed as well, and the router runs again.
-if {[info exists ::env(DETAILED_ROUTE_THREADS)]} {
-  set_thread_count $::env(DETAILED_ROUTE_THREADS)
-}
-set attempts 0
-while {[catch {
-  utl::teeStringBegin
-  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -verbose 1
-} message]} {
-  set router_log [utl::teeStringEnd]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
-  if {$message ne "DRT-1231" || $pins eq "" || [incr attempts] > 3} {
-    error "eco: detailed route stopped ($message)"
-  }
-  foreach {line pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    puts "eco: wires of [$net getName] destroyed for DRT-1231 at $pin"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-utl::teeStringEnd
-set_thread_count $::env(THREADS)
-
-set handle [open $reports/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "eco: $violations violations left by the detailed router"
-
-# The database goes out before extraction, which drops the router's patches. One that the
-# router left with violations is kept under another name for inspection.
-if {$violations == 0} {
-  write_db $::env(ECO_DB)
-} else {
-  write_db $build/6_eco_drc_failed.odb
-}
-
-# parasitics after
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco.spef
-file delete $top.totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_eco.spef
-}
-read_sdc $::env(SDC_FUNC)
-report_stage "eco after" $reports/eco_timing.txt
-set runtime [format "eco: %d violations left by the detailed router; %.1f minutes" \
-  $violations [expr {([clock seconds] - $start_time) / 60.0}]]
-puts $runtime
+# The placed and globally routed database goes out before detailed routing, so that a retry of
+# the router starts from it in a session of its own.
+write_db $::env(ECO_PLACED_DB)
 set handle [open $reports/eco_timing.txt a]
-puts $handle $runtime
+puts $handle [format "eco: repair and placement %.1f minutes" [expr {([clock seconds] - $start_time) / 60.0}]]
 close $handle
-
-if {$violations > 0} {
-  error "eco: $violations violations left by the detailed router"
-}

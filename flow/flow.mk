@@ -50,7 +50,7 @@ $(eval $(call inputs,pdn,$(FLOW_COMMON) flow/pdn.tcl $(BUILD)/2_floorplan.odb))
 $(eval $(call inputs,place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/bank_slack.tcl $(SDC_FUNC) $(BUILD)/3_pdn.odb))
 $(eval $(call inputs,cts,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/4_place.odb))
 $(eval $(call inputs,route,$(FLOW_COMMON) flow/route.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/5_cts.odb))
-$(eval $(call inputs,eco,$(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/6_route.odb))
+$(eval $(call inputs,eco,$(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/6_route.odb))
 $(eval $(call inputs,finish,$(FLOW_COMMON) flow/finish.tcl flow/stream_gds.py flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/6_eco.odb))
 $(eval $(call inputs,views,flow/settings.tcl flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FINAL).odb $(FINAL).spef))
 
@@ -88,10 +88,19 @@ $(BUILD)/6_route.odb: $(BUILD)/route.inputs
 # the ECO's detailed router, run in the same session, then found 2.4 million violations in its
 # first pass and crashed.
 $(BUILD)/6_eco.odb: $(BUILD)/eco.inputs
+	rm -f $(BUILD)/6_eco_retry_nets.txt
 	EXTRACT_DB=$(BUILD)/6_route.odb EXTRACT_SPEF=$(BUILD)/6_route.spef $(OPENROAD) flow/extract.tcl \
 	  > $(BUILD)/logs/6_eco.log 2>&1 || (tail -30 $(BUILD)/logs/6_eco.log; exit 1)
-	ROUTE_DB=$(BUILD)/6_route.odb ROUTE_SPEF=$(BUILD)/6_route.spef ECO_DB=$@.tmp $(OPENROAD) flow/eco.tcl \
-	  >> $(BUILD)/logs/6_eco.log 2>&1 || (tail -30 $(BUILD)/logs/6_eco.log; exit 1)
+	ROUTE_DB=$(BUILD)/6_route.odb ROUTE_SPEF=$(BUILD)/6_route.spef ECO_PLACED_DB=$(BUILD)/6_eco_placed.odb ECO_DB=$@.tmp \
+	  $(OPENROAD) flow/eco.tcl >> $(BUILD)/logs/6_eco.log 2>&1 || (tail -30 $(BUILD)/logs/6_eco.log; exit 1)
+	for attempt in 1 2 3 4; do \
+	  ECO_PLACED_DB=$(BUILD)/6_eco_placed.odb ECO_DB=$@.tmp $(OPENROAD) flow/eco_route.tcl > $(BUILD)/logs/6_eco_route.log 2>&1 \
+	    && break; \
+	  cat $(BUILD)/logs/6_eco_route.log >> $(BUILD)/logs/6_eco.log; \
+	  if [ $$attempt -eq 4 ] || ! tail -5 $(BUILD)/logs/6_eco_route.log | grep -q "to be run again"; then \
+	    tail -30 $(BUILD)/logs/6_eco_route.log; exit 1; fi; \
+	done
+	cat $(BUILD)/logs/6_eco_route.log >> $(BUILD)/logs/6_eco.log
 	mv $@.tmp $@
 
 # The GDS is written last, so it stands for the whole finish stage.

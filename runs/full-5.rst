@@ -9,8 +9,9 @@ useful-skew step of ``4bbc984``. It is the first whole run with the correlated g
 estimate, the SDC read again on each set of parasitics and 10 ps hold margins. Slack figures
 rest on the typical-only SRAM views and are estimates.
 
-It stopped in the ECO stage, with 737 violations left by the detailed router, so it has no
-finish stage, views or sign-off.
+Its first attempt stopped in the ECO stage, with 737 violations left by the detailed router.
+With the ECO stage split in two sessions (``37ca421``, below), ``make signoff THREADS=8`` in the
+same build folder started again at the ECO stage and ran to the end.
 
 Stages
 ------
@@ -67,11 +68,42 @@ access point (DRT-1231). The stage destroyed that net's wires and ran the router
 does, but the second run started from the first run's partial wiring with 7,673 violations and
 settled at 737 (295 end-of-line keep-out, 229 shorts, 88 spacing) over 64 iterations.
 
+The ECO stage now writes its repaired and placed database before detailed routing
+(``6_eco_placed.odb``), and routes in a session of its own (``flow/eco_route.tcl``). After
+DRT-1231 that session names the net and stops, and make starts a new one from the saved
+database with the named nets' wires destroyed. On full-5 the second session routed clean::
+
+  eco: DRT-1231 at gen_cmp\[0\].u_cmp.pending_func\[40\]$_DFFE_PP_/SI, net _01308_ for the next attempt
+  eco: wires of _01308_ destroyed before routing
+  [INFO DRT-0199]   Number of violations = 6936.
+  [INFO DRT-0199]   Number of violations = 0.
+  eco after: slow setup wns -19.4 ps, tns -51.5 ps
+  eco after: fast hold wns 5.3 ps, tns 0.0 ps
+  eco: 0 violations left by the detailed router; routing and extraction 15.1 minutes
+
+Sign-off
+--------
+
+``make signoff`` then ran the sign-off command on full-5's final database::
+
+  FAIL  rebuilt      1 of 3 items passed
+          fail views/veb_fast.lib: 1 entries differ from build/veb/views/veb_fast.lib: (its groups)
+  FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.019438 ns (at least 0), req_row[23]$_DFFE_PP_/QN to u_rx_ingress.dst_write[0]$_SDFFE_PP0P_/D; 4 of 15269 endpoints miss, by 0.0515 ns in all
+  OPEN  mutants      1 of 2 items passed
+  FAIL  record       16 of 18 items passed
+          fail cell_area_um2: 6670.3, recorded as 7129 (within 143)
+  SIGNOFF FAIL veb (not signed off): 27 passed; failed: slack, rebuilt, record; open: mutants; not applicable: frozen, antenna, levels
+
+Every other check passed, DRC, LVS, routing, grid, IR drop, clocks, electrical and the bench on
+the netlists among them. The committed abstracts and ``runs/signoff.csv`` are full-4c's, so
+``rebuilt`` and ``record`` compare full-5 with another run and fail as they must. The cell area
+is 6,670 um2 against full-4c's 7,129 um2, 6% less, mostly the 4,470 hold buffers that full-5
+does not need. The own checks of the make target ran after this record was written.
+
 Next
 ----
 
-- The ECO stage's retry after DRT-1231 should start from the database as it was before the
-  first detailed route, not from the aborted router's wiring.
 - The tree stage repairs on an estimate that misses the global route's by 92 ps. Its estimate
   should carry the same correlated capacitance, so that the repair there works on what sign-off
   sees.

@@ -14,4 +14,4 @@ eco-full2,d2c0c45 RTL / 3523529 flow,eco,2.2,0,5.4,-,4,39704.6,-,53292,ECO stage
 full-4,d2c0c45 RTL / 10d346d flow (ECO and finish ec2e074),final,-34.5,-801,7.9,0,0,39704.6,7131.5,48396,whole sign-off: 23 passed; FAIL routing and clocks only on pending rows the run fixed (M4 spacing; port skew 41.2 ps) and record; open slack electrical (24 scan enable slews at FF) mutants; idle/load 8.9%; bank round trip 121.3 ps worst; 5579 hold buffers; clock groups within 22 ps
 full-4b,full-4 through route / ECO 6b265ef / finish 5efb963,final,-13.2,-42.6,7.9,0,0,39704.6,7128.0,48394,SIGNOFF OPEN with 26 passed; open slack (6 endpoints) and mutants; ECO kept the clock network; 0 slews; port skew 35.8 ps; idle/load 8.9%; bank round trip 108.0 ps worst; recorded with --record
 full-4c,full-4 through route / ECO and finish b344140,final,0.95,0,5.0,0,0,39704.6,7129.0,48406,SIGNOFF OPEN with 29 passed; open only mutants (25 of 30); useful skew in the ECO stage (8 delay cells) after sizing at -14.6 ps; 5582 hold buffers; idle/load 8.8%; bank round trip 107.9 ps worst; port registers 35.5 ps; recorded with --record; closing database of this record
-full-5,d2c0c45 RTL / 4bbc984 flow,eco,-19.4,-51.5,5.3,0,737,39704.6,-,-,make signoff from a clean build folder; stopped in the ECO stage with 737 router violations after a DRT-1231 retry; 968 hold buffers after the tree and 1102 after global route (full-4: 5435 and 5579); global route -33.6 ps repaired and -41.4 ps extracted
+full-5,d2c0c45 RTL / 4bbc984 flow (ECO 37ca421),final,-19.4,-51.5,5.3,0,0,39704.6,6670.3,-,make signoff from a clean build folder; first ECO attempt left 737 router violations after a DRT-1231 retry in one session; ECO in two sessions routed clean; SIGNOFF FAIL on slack (4 endpoints) and on rebuilt and record against full-4c's committed figures; 968 hold buffers after the tree and 1102 after global route (full-4: 5435 and 5579)

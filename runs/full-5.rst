@@ -99,7 +99,21 @@ Every other check passed, DRC, LVS, routing, grid, IR drop, clocks, electrical a
 the netlists among them. The committed abstracts and ``runs/signoff.csv`` are full-4c's, so
 ``rebuilt`` and ``record`` compare full-5 with another run and fail as they must. The cell area
 is 6,670 um2 against full-4c's 7,129 um2, 6% less, mostly the 4,470 hold buffers that full-5
-does not need. The own checks of the make target ran after this record was written.
+does not need. The own checks of the make target all passed:
+
+===================  =====================================================================
+own check            result
+===================  =====================================================================
+xcheck               PASS
+SLVT share           PASS, 13.8% (6,056 of 43,926 cells)
+utilization          PASS, 52.58% at the floorplan
+idle-to-load power   PASS, 9.0% (1.380 over 15.360 mW)
+scan shift           PASS, 8 chains, 6,735 flops
+clock                PASS, port registers +36.7 ps at SS and +25.9 ps at FF (limit 42)
+bank round trip      PASS, worst slack 166.7 ps at bank 1
+views read-back      PASS (the committed abstracts, full-4c's)
+idle access          PASS
+===================  =====================================================================
 
 Next
 ----

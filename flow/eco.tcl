@@ -157,25 +157,28 @@ dict for {leaf registers} $leaves {
     lappend candidates [list $inst $slack $launch $hold]
   }
 
-  # The smallest cell that lifts every register with room for it past the margin. A register
-  # whose own paths or hold lack that room stays on the leaf. At FF a delay cell gives about
-  # half its delay at SS.
+  # The smallest cell that leaves the best worst slack on the leaf, up to the margin. A register whose
+  # own paths or hold lack room for a cell stays on the leaf with it. At FF a delay cell gives
+  # about half its delay at SS. In full-5 the largest cell with any register that had room won,
+  # and the worst register, which had room only for the smallest, was left behind.
   set choice ""
+  set best -1e6
   dict for {cell delay} $skew_cells {
     set moved {}
+    set result 1e6
     foreach candidate $candidates {
       lassign $candidate inst slack launch hold
       if {$launch - $delay >= $skew_margin && $hold - $delay / 2.0 >= $skew_margin} {
         lappend moved $candidate
+        set slack [expr {$slack + $delay}]
       }
+      set result [expr {min($result, $slack)}]
     }
-    if {[llength $moved] == 0} {
-      break
-    }
-    set choice $cell
-    set choice_moved $moved
-    if {[tcl::mathfunc::min {*}[lmap candidate $moved {lindex $candidate 1}]] + $delay >= $skew_margin} {
-      break
+    set result [expr {min($result, $skew_margin)}]
+    if {[llength $moved] && $result > $best + 0.5} {
+      set choice $cell
+      set choice_moved $moved
+      set best $result
     }
   }
   set worst [tcl::mathfunc::min {*}[lmap candidate $candidates {lindex $candidate 1}]]
@@ -206,6 +209,14 @@ dict for {leaf registers} $leaves {
   puts "$summary; $choice inserted for [llength $choice_moved] of them"
 }
 timing_summary "eco useful skew, $skew_buffers delay cells" $reports/eco_timing.txt
+
+# The delay cells move slack from the captures to the paths that the moved registers launch, so
+# sizing gets one more pass on what is left.
+if {$skew_buffers > 0 && [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} {
+  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal -skip_buffering \
+    -skip_gate_cloning
+  timing_summary "eco setup pass after useful skew" $reports/eco_timing.txt
+}
 
 # slew, load and fanout, then hold at FF
 # repair_design follows the setup passes, since the SPEF that they read again has none of its

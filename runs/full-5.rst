@@ -115,6 +115,30 @@ views read-back      PASS (the committed abstracts, full-4c's)
 idle access          PASS
 ===================  =====================================================================
 
+ECO stage again: full-5c
+------------------------
+
+The useful-skew step of ``4bbc984`` picked, for each leaf, the smallest cell that lifted every
+register with room for it past the margin, or else the largest cell for which any register had
+room. On full-5's leaf of five receive control registers, the worst one (-17.0 ps) had room only
+for the smallest cell, so the larger one won and left it behind. The step now takes the smallest
+cell that leaves the best worst slack on the leaf, up to the 5 ps margin, and sizing gets one more
+pass after the delay cells (``44d9e40``). ``make signoff`` in the same build folder started again
+at the ECO stage::
+
+  eco: useful skew on clknet_1_1__leaf_u_rx_ingress.control_clk: 5 registers, worst capture -17.0 ps; BUFx2_ASAP7_75t_L inserted for 5 of them
+  eco: useful skew on clknet_1_0__leaf_u_rx_ingress.control_clk: 2 registers, worst capture -14.4 ps; BUFx2_ASAP7_75t_L inserted for 1 of them
+  eco setup pass after useful skew: slow setup wns -13.7 ps, tns -13.7 ps
+  eco after: slow setup wns -14.3 ps, tns -14.3 ps
+  eco after: fast hold wns 5.3 ps, tns 0.0 ps
+  eco: 0 violations left by the detailed router; routing and extraction 13.9 minutes
+
+One register is left short: the second of its leaf has no room for the smallest delay cell,
+because of its hold at FF or the paths that it launches. With 10 ps hold margins the tree and
+route stages leave less hold slack than full-4's 20 ps did, and that slack is what the useful
+skew spends. The router stopped on DRT-1231 at the same pin as before, and the second session
+routed clean. Its sign-off run was still going when this record was written.
+
 Next
 ----
 

@@ -36,7 +36,7 @@ Figures at the slow corner rest on the typical-only SRAM views and are estimates
 Open, and why:
 
 - Mutants: 25 of 30 against 26, after three attempts. By reasoning, none of the five survivors can be seen at the ports as the interface specifies them: survivor 6 needs a counter queue depth that traffic does not reach, survivor 11 moves ready only where the interface leaves the order free, two leave every port trace unchanged, and survivor 24 breaks the rule that no macro is accessed without a request, which shows only at the macro pins. A monitor of those pins catches it, but the sign-off design check refuses a bench that reaches inside the design, so the monitor runs as the own check `make check-idle-access` (`doc/verification.rst`, `signoff/pending`).
-- full-4c is not a clean whole run. Setup closes only through the ECO stage's useful skew (`runs/full-4c.rst`), on a routed database of the flow of `10d346d`. The current flow's own whole run, `full-5` (`make signoff` from a clean build folder, `runs/full-5.rst`), gives SIGNOFF FAIL: setup -19.4 ps on 4 endpoints of the same receive control group after its ECO stage (-41.4 ps before it, where full-4 read -36.5 ps), and `rebuilt` and `record` compare it with full-4c's committed views and figures. It needs 1,102 hold buffers where full-4 needed 5,579.
+- full-4c is not a clean whole run. Setup closes only through the ECO stage's useful skew (`runs/full-4c.rst`), on a routed database of the flow of `10d346d`. The current flow's own whole run, `full-5` (`make signoff` from a clean build folder, `runs/full-5.rst`), gives SIGNOFF FAIL: setup -19.4 ps on 4 endpoints of the same receive control group after its ECO stage (-41.4 ps before it, where full-4 read -36.5 ps), and `rebuilt` and `record` compare it with full-4c's committed views and figures. With the revised useful-skew step of `44d9e40` its ECO stage reaches -14.3 ps on one endpoint (`full-5c`). It needs 1,102 hold buffers where full-4 needed 5,579, and that smaller hold slack at FF is what leaves the last register without room for a delay cell.
 - Release 1.0 has not been made: it needs a whole `make signoff` from a fresh clone that closes, and no whole run of the current flow does yet.
 - The gated subtrees are balanced to within 22 ps of each other at SS by a measured step after the tree (`runs/cts-balance.rst`), but the insertion delay did not come down: the latest groups (the bank macro gates and the learn engine's entry group) set it.
 - Bank count. `BANKS` = 8: as placed, full-2 has 53,278 cells and full-4c 48,406, nearest the estimate of 50,000 (`runs/synth-count.rst`).

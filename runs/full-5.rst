@@ -137,7 +137,14 @@ One register is left short: the second of its leaf has no room for the smallest 
 because of its hold at FF or the paths that it launches. With 10 ps hold margins the tree and
 route stages leave less hold slack than full-4's 20 ps did, and that slack is what the useful
 skew spends. The router stopped on DRT-1231 at the same pin as before, and the second session
-routed clean. Its sign-off run was still going when this record was written.
+routed clean. The sign-off command then gave::
+
+  FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.014334 ns (at least 0), req_row[23]$_DFFE_PP_/QN to u_rx_ingress.dst_waiting[2]$_SDFF_PP0_/D; 1 of 15269 endpoints miss, by 0.01433 ns in all
+  SIGNOFF FAIL veb (not signed off): 27 passed; failed: slack, rebuilt, record; open: mutants; not applicable: frozen, antenna, levels
+
+``rebuilt`` and ``record`` fail against full-4c's committed views and figures, as in full-5. The
+own checks of this second pass were not waited for.
 
 Next
 ----

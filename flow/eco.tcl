@@ -153,7 +153,7 @@ dict for {leaf registers} $leaves {
   foreach {inst slack} $registers {
     set name [$inst getName]
     set launch [worst_slack_ps -path_delay max -scenes slow -from [get_pins $name/CLK]]
-    set hold [worst_slack_ps -path_delay min -scenes fast -to [get_cells $name]]
+    set hold [worst_slack_ps -path_delay min -scenes fast -to [get_pins $name/D]]
     lappend candidates [list $inst $slack $launch $hold]
   }
 
@@ -161,6 +161,10 @@ dict for {leaf registers} $leaves {
   # own paths or hold lack room for a cell stays on the leaf with it. At FF a delay cell gives
   # about half its delay at SS. In full-5 the largest cell with any register that had room won,
   # and the worst register, which had room only for the smallest, was left behind.
+  # Hold room counts at the data input alone. The scan input is fed straight from the previous
+  # register of its chain, with almost a whole cycle of setup to spare, so the hold repair below
+  # pads it. In full-5c that scan input, at 14.6 ps of hold, kept the last missed register
+  # (dst_waiting[2], -14.3 ps) off the delay cell.
   set choice ""
   set best -1e6
   dict for {cell delay} $skew_cells {

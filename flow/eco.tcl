@@ -14,18 +14,6 @@ set top $::env(DESIGN_TOP)
 set block [ord::get_db_block]
 file delete $reports/eco_timing.txt
 
-# Pins of a net, as instance/pin and port names
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # parasitics before
 # The resizer keeps the SPEF of each net that it leaves alone and estimates every net that it
 # changes from its own source. With SPEF alone it has none (EST-0027), and new nets would get

@@ -50,7 +50,7 @@ $(eval $(call inputs,pdn,$(FLOW_COMMON) flow/pdn.tcl $(BUILD)/2_floorplan.odb))
 $(eval $(call inputs,place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/bank_slack.tcl $(SDC_FUNC) $(BUILD)/3_pdn.odb))
 $(eval $(call inputs,cts,$(FLOW_COMMON) flow/cts.tcl flow/clock_balance.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/4_place.odb))
 $(eval $(call inputs,route,$(FLOW_COMMON) flow/route.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/5_cts.odb))
-$(eval $(call inputs,eco,$(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/6_route.odb))
+$(eval $(call inputs,eco,$(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_electrical.tcl flow/eco_report.tcl flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/6_route.odb))
 $(eval $(call inputs,finish,$(FLOW_COMMON) flow/finish.tcl flow/stream_gds.py flow/timing_summary.tcl $(SDC_FUNC) $(BUILD)/6_eco.odb))
 $(eval $(call inputs,views,flow/settings.tcl flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FINAL).odb $(FINAL).spef))
 
@@ -101,6 +101,8 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco.inputs
 	    tail -30 $(BUILD)/logs/6_eco_route.log; exit 1; fi; \
 	done
 	cat $(BUILD)/logs/6_eco_route.log >> $(BUILD)/logs/6_eco.log
+	ECO_DB=$@.tmp ECO_SPEF=$(BUILD)/6_eco.spef $(OPENROAD) flow/eco_electrical.tcl >> $(BUILD)/logs/6_eco.log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/6_eco.log; exit 1)
 	mv $@.tmp $@
 
 # The GDS is written last, so it stands for the whole finish stage.

@@ -16,3 +16,5 @@ full-4b,full-4 through route / ECO 6b265ef / finish 5efb963,final,-13.2,-42.6,7.
 full-4c,full-4 through route / ECO and finish b344140,final,0.95,0,5.0,0,0,39704.6,7129.0,48406,SIGNOFF OPEN with 29 passed; open only mutants (25 of 30); useful skew in the ECO stage (8 delay cells) after sizing at -14.6 ps; 5582 hold buffers; idle/load 8.8%; bank round trip 107.9 ps worst; port registers 35.5 ps; recorded with --record; closing database of this record
 full-5,d2c0c45 RTL / 4bbc984 flow (ECO 37ca421),final,-19.4,-51.5,5.3,0,0,39704.6,6670.3,-,make signoff from a clean build folder; first ECO attempt left 737 router violations after a DRT-1231 retry in one session; ECO in two sessions routed clean; SIGNOFF FAIL on slack (4 endpoints) and on rebuilt and record against full-4c's committed figures; 968 hold buffers after the tree and 1102 after global route (full-4: 5435 and 5579)
 full-5c,full-5 through route / ECO 44d9e40,final,-14.3,-14.3,5.3,0,0,39704.6,-,-,ECO stage again on full-5's routed database with the revised useful-skew choice (6 of 7 short registers moved) and one more sizing pass; 0 router violations after the DRT-1231 restart; SIGNOFF FAIL on slack (1 endpoint) and on rebuilt and record against full-4c; own checks not waited for
+full-5d,full-5 through route / ECO d9b29f1,final,2.5,0,5.3,0,0,39704.6,6670.5,43928,ECO stage on full-5's routed database with hold room counted at the data input (7 of 7 short registers moved); make signoff: SIGNOFF FAIL on electrical (17 scan enable pins at up to 327 ps at FF after the ECO rerouted their net) and on rebuilt and record against full-4c; slack passes every corner; own checks pass (idle/load 9.0%; bank round trip 166.6 ps worst)
+full-5e,full-5d ECO database / electrical round 4711280,eco,2.5,0,5.3,-,0,39704.6,-,-,ECO electrical round alone on full-5d's ECO database at 6 router threads: one buffer for 35 far loads of the scan enable net; 0 slew violators; not taken through finish or sign-off

@@ -63,6 +63,7 @@ proc arrival {pin} {
 }
 
 set arrivals {}
+set db_insts {}
 set unclocked 0
 foreach inst [get_cells *] {
   if {![regexp {^(SDF|DFF)} [get_property $inst ref_name]]} continue
@@ -74,6 +75,7 @@ foreach inst [get_cells *] {
     continue
   }
   dict set arrivals [get_name $clocks] [get_full_name $inst] $time
+  dict set db_insts [get_full_name $inst] [sta::sta_to_db_inst $inst]
 }
 if {$unclocked} {
   fail "$unclocked flops have no single clock or no arrival"
@@ -104,6 +106,52 @@ foreach {side ports} [list -from $inputs -to [lmap port [get_ports -filter "dire
       }
     }
   }
+}
+
+# Mean arrival of each gate's group: a flop belongs to the first clock gate found upstream of
+# its clock pin through buffers and inverters, or to the ungated tree
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      return ungated
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ungated
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ungated
+}
+
+dict for {clock registers} $arrivals {
+  set groups {}
+  dict for {inst time} $registers {
+    dict lappend groups [clock_group [dict get $db_insts $inst]] $time
+  }
+  set means {}
+  dict for {group times} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend means $mean
+    puts [format "clock_report: group %-5s %-58s %5d flops, mean %7.1f ps" $clock $group [llength $times] $mean]
+  }
+  puts [format "clock_report: %s has %d groups, means from %.1f to %.1f ps (%.1f ps apart)" $clock \
+    [dict size $groups] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 }
 
 # table

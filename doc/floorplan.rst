@@ -171,13 +171,29 @@ gate arrive within about 15 ps of each other. In run ``full-4`` the group means 
 426.9 ps and 264 cells do the balancing. They run with the ungated clock, and the idle share of
 standard-cell power was 8.9%. Later timing repair leaves the clock network alone.
 
+The balancing works on placement estimates, and the routed clock does not keep that spread. On
+the extracted database of run ``full-5d``, with the same tree, the mean arrivals of the 115 groups
+span 340.8 to 401.3 ps at the slow corner (``make check-clock`` prints each group). The estimate
+puts the whole clock on M5, while the router spreads the gate nets over M4 to M7 with detours
+that differ from group to group. In a session on full-5's databases (not a committed script), the
+group means on placement estimates and on global-route estimates both differed from the extracted
+ones by a standard deviation of 11 to 12 ps from group to group, so balancing on global routes
+would not have helped. The spread is open, and the ECO stage below makes up for it where it costs
+setup.
+
 The ECO stage on the routed block adds the only exception. Where sizing on the extracted
 parasitics leaves a register short of setup, or within 5 ps of it, the register's clock pin is
 moved from its leaf net to a small buffer (BUFx2, about 22 ps at the slow corner) on that net,
-provided the paths that the register launches keep 5 ps after the delay and its hold at the fast
-corner keeps 5 ps after half of it. The worst paths end in small control groups of the two
-ingress units, whose own outgoing paths have 200 ps or more to spare, so a few such cells close
-what sizing cannot.
+provided the paths that the register launches keep 5 ps after the delay and the hold at its data
+input at the fast corner keeps 5 ps after half of it. The scan input is left to the hold repair
+that follows, since a scan connection has almost a whole cycle of setup to spare. The worst paths
+end in small control groups of the two ingress units, whose own outgoing paths have 200 ps or
+more to spare, so a few such cells close what sizing cannot.
+
+The stage ends with an electrical round on its own extraction. The router rebuilds every net of a
+resized cell, and a rebuilt scan enable net of 56 loads came back 33 ps slower at its far pins
+(``runs/full-5d.rst``). Each net with a pin over its slew limit then gets one more buffer among
+its far loads, and only those nets are routed again.
 
 Scan
 ----

@@ -14,7 +14,7 @@ come from the run ``place-rtl-2`` (see runs/). Slack figures rest on the typical
 and are estimates. The picture runs/placed.png is drawn from the placed database by
 scripts/placed_image.tcl (``make placed-image``), with the cells coloured by unit. The script now
 also labels each macro with its bank number or its name, and ``make routed-image`` draws
-runs/routed.png the same way from a finished run (``full-4c``); runs/placed.png predates the labels.
+runs/routed.png the same way from a finished run (``full-6``); runs/placed.png predates the labels.
 
 Outline
 -------
@@ -120,8 +120,8 @@ specification), so these sit at the centre, where the arms meet, at one distance
 The groups mirror each other: the even banks' data macros are the inner columns (x 38.04 and
 148.82 um) and the odd banks' stand at the outline (x 2.16 and 184.70 um). The odd banks are
 therefore the farthest, and the four-cycle round trip, the same for every bank, is sized for them. In run
-``full-4c`` the least round-trip slack is in the south-west group, 107.9 ps at bank 5 and 108.3 ps
-at bank 4 (integration notes).
+``full-6`` the least round-trip slack is in the north-west group, 166.6 ps at bank 1 and 185.6 ps
+at bank 0 (integration notes).
 
 .. include:: floorplan_macros.rst
 

@@ -35,10 +35,10 @@ and hide hold misses at the chip level.
 
 - The SDC of each mode is the project's SDC as sign-off reads it, written out whole by
   ``write_sdc`` at the slow corner. It needs no helper script: the port budgets name their reference
-  register (``e4_data[524]$_DFF_P_/CLK`` for ``clk`` and ``hrdata[13]$_SDFF_PN0_/CLK`` for ``hclk``
-  in run ``full-4c``). Read on the final database of run ``full-4b`` with its parasitics, the
-  functional one gave sign-off's worst slacks at SS of that run (setup -13.2 ps, hold 36.2 ps); this
-  comparison was not repeated on ``full-4c``. The shift one times as the
+  register (``u_xbar_req.gen_stage[2].e2_key_q[57]$_DFF_P_/CLK`` for ``clk`` and
+  ``hrdata[13]$_SDFF_PN0_/CLK`` for ``hclk`` in run ``full-6``). Read on the final database of run
+  ``full-4b`` with its parasitics, the functional one gave sign-off's worst slacks at SS of that run
+  (setup -13.2 ps, hold 36.2 ps); this comparison was not repeated on a later run. The shift one times as the
   project's SDC does in OpenSTA, whose worst setup slack at SS (4,710.6 ps) is not sign-off's
   (4,551.3 ps), most likely because OpenSTA passes no edge through a clock gate whose test enable is
   held high and leaves its registers untimed, where sign-off times them.
@@ -50,8 +50,8 @@ and hide hold misses at the chip level.
   models list ``VDD`` and ``VSS`` as inputs without arcs: connect them as supplies.
 - The library ``comment`` of each model gives the early and late arrival of the clock at the
   reference registers of the port budgets, at that corner and without the clock port's driver:
-  ``clk`` 339.9 to 394.4 ps and ``hclk`` 104.2 to 124.4 ps at SS, 202.3 to 233.4 ps and 62.3 to
-  73.4 ps at FF in run ``full-4c``. The chip's registers at the other end of a link must see their clock that long after
+  ``clk`` 330.4 to 383.9 ps and ``hclk`` 104.2 to 124.3 ps at SS, 199.3 to 230.9 ps and 62.3 to
+  73.4 ps at FF in run ``full-6``. The chip's registers at the other end of a link must see their clock that long after
   the block's clock pin (the late figure for setup, the early one for hold).
 
 Read-back of the abstracts
@@ -70,21 +70,21 @@ case analysis) and the ports without function under ``[[allow]]`` in ``signoff/v
 ``make check-views-bad`` feeds it the slow model without the output ``tx_hdr_ready``
 (``tests/cases/views_cut_port.sed``), on which it must fail.
 
-Worst slack of each interface group in ps, from the abstracts of run ``full-4c``:
+Worst slack of each interface group in ps, from the abstracts of run ``full-6``:
 
 ================  ====  ==========  =========  ==========  =========
 group             side  setup, SS   hold, SS   setup, FF   hold, FF
 ================  ====  ==========  =========  ==========  =========
-transmit header   in    43.8        78.4       218.2       37.6
-transmit header   out   182.7       237.3      293.3       124.1
-receive header    in    48.7        83.1       208.6       41.4
-receive header    out   157.3       217.3      274.5       106.6
-decisions         out   0.1         201.7      229.0       95.0
-scan              in    132.7       71.1       261.0       41.7
-scan              out   41.8        230.4      203.9       126.8
-AHB-Lite          in    550.1       64.7       860.9       23.4
-AHB-Lite          out   976.9       94.1       1075.3      37.8
-core reset        in    (1073.2)    \-         (987.7)     \-
+transmit header   in    72.1        55.7       221.9       18.3
+transmit header   out   175.2       245.0      288.4       128.2
+receive header    in    44.1        44.8       207.1       18.4
+receive header    out   146.4       225.3      269.0       112.0
+decisions         out   104.5       196.2      273.3       92.0
+scan              in    152.0       47.6       271.0       23.3
+scan              out   38.2        218.4      204.8       115.2
+AHB-Lite          in    547.8       53.4       859.5       17.0
+AHB-Lite          out   981.6       86.5       1077.1      34.6
+core reset        in    (1047.9)    \-         (979.0)     \-
 ================  ====  ==========  =========  ==========  =========
 
 These figures are estimates. Port by port against sign-off's on the full layout of run ``full-4b``, at SS, the
@@ -129,26 +129,26 @@ Round trip and idle power
 -------------------------
 
 The bank round trip has the same four cycles for every bank. Its setup slack at the slow corner
-with extracted parasitics, from run ``full-4c`` (``make check-bank-slack``), is:
+with extracted parasitics, from run ``full-6`` (``make check-bank-slack``), is:
 
 ====  ==============================  ===============================  ==========
 bank  address, E2 to E3 (ps)          read data, E3 to E4 (ps)         round trip
 ====  ==============================  ===============================  ==========
-0     172.2                           298.0                            172.2
-1     165.1                           283.2                            165.1
-2     179.2                           301.9                            179.2
-3     205.4                           314.1                            205.4
-4     108.3                           210.8                            108.3
-5     107.9                           183.2                            107.9
-6     263.8                           272.5                            263.8
-7     260.4                           231.5                            231.5
+0     185.6                           283.4                            185.6
+1     166.6                           278.4                            166.6
+2     208.1                           300.7                            208.1
+3     208.4                           308.0                            208.4
+4     222.1                           201.1                            201.1
+5     221.6                           186.3                            186.3
+6     352.3                           282.1                            282.1
+7     326.0                           237.8                            237.8
 ====  ==============================  ===============================  ==========
 
 The figures rest on the typical-only SRAM views, derated by 10%, and are estimates.
 
 The idle-to-load ratio of standard-cell power in the same run, from simulated activity on the
-routed netlist with its extracted parasitics (``make check-power-ratio``), is 8.8%: 1.375 mW in
-idle against 15.580 mW under load, at the typical corner. The limit is 15%.
+routed netlist with its extracted parasitics (``make check-power-ratio``), is 9.0%: 1.380 mW in
+idle against 15.360 mW under load, at the typical corner. The limit is 15%.
 
 The last three sections are written from a finished run by ``make integration-figures`` (see
 the first line of ``doc/integration_figures.rst``), and each names its run.

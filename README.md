@@ -4,43 +4,48 @@
 
 ![routed block, cells coloured by unit](runs/routed.png)
 
-The design is **not signed off**. The best run, `full-4c` (full-4's routed database through the ECO stage of `b344140`), gives SIGNOFF OPEN: every check passes, setup and hold at every corner and DRC, LVS, routing, grid, IR drop, clocks and the bench on the netlists among them, except the mutant score, which is 25 of 30 against 26 and stands open in `signoff/pending`. Every own check passes on it. It is not one `make signoff` from a clean build folder: its stages through routing ran on the flow of `10d346d` (see Open, and why).
+**Release 1.0** is commit `889fdec`: the flow of `6277e1b` as the whole run `full-6` built it (`make signoff` from a fresh clone with an empty build folder), with that run's abstracts and sign-off figures committed (`runs/full-6.rst`, `runs/release-1.0.rst`). Release 1.0 is **not signed off**. Every check of the sign-off command passes on it, setup and hold at every corner with extracted parasitics, DRC, LVS, routing, the power grid, IR drop, clocks, electrical and the bench on the netlists among them, except the mutant score, which is 25 of 30 against 26 and stands open in `signoff/pending`. The sign-off verdict is SIGNOFF OPEN (29 passed), and `signoff run --release`, which allows nothing open, gives SIGNOFF FAIL on the mutant score alone (30 passed). Every own check passes.
 
 ## Targets and measured results
 
-Figures at the slow corner rest on the typical-only SRAM views and are estimates. "Run" names the record in `runs/`. `full-4` ran the frozen RTL of `d2c0c45` with the flow of `10d346d` through routing; `full-4c` took full-4's routed database through the ECO, finish and view steps of `b344140`, and its sign-off figures were recorded in `runs/signoff.csv`.
+From run `full-6` (frozen RTL `d2c0c45`, flow of `6277e1b`), sign-off figures recorded in `runs/signoff.csv`. Figures at the slow corner rest on the typical-only SRAM views and are estimates.
 
-| target (the specification's) | limit | measured | run (commit) |
+| target (the specification's) | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS with OCV and uncertainty | 840 ps, slack at least 0 | +0.95 ps after extraction (-36.5 ps before the ECO stage, -14.6 ps after its sizing) | full-4c (d2c0c45, 10d346d, b344140) |
-| hold at FF and SS | slack at least 0 | +5.0 ps (FF), +11.1 ps (SS), with 5,582 hold buffers | full-4c |
-| transmit throughput | at most 2.0 cycles per header | 2.000 | sign-off bench, full-4c |
-| receive throughput | at most 2.0 cycles per header | 2.000 | sign-off bench, full-4c |
-| header-to-decision latency, uncontended | at most 10 cycles | 7 | sign-off bench, full-4c |
-| bank round trip | identical for every bank, at most 4 cycles | 4 cycles for every bank by construction; worst setup slack 107.9 ps (bank 5), extracted | check-bank-slack, full-4c |
-| idle-to-load standard-cell power | at most 15% | 8.8% (1.375 over 15.580 mW), routed netlist with its SPEF | check-power-ratio, full-4c |
-| SLVT share of cells | at most 35% | 13.1% | check-slvt, full-4c |
-| starting utilization, square outline | 52% | 52.58% with taps at the floorplan; 56.27% final | check-utilization, full-4c |
-| outline frozen at RTL freeze | at most 41,445 um2 | 41,444.8 um2 (203.58 um square) | sign-off goals, full-4c |
-| signal layers | M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only | sign-off routing, full-4c |
-| static IR drop | at most 3% a rail | 1.95% (13.6 mV), fed at the M9 supply pins | sign-off ir, full-4c |
-| port registers from the mean clock arrival | 5% of the period or 30 ps (42 ps on clk) | 35.5 ps (clk, SS), 27.8 ps (clk, FF) | check-clock, full-4c |
-| slew, capacitance, fanout | at most 320 ps | no pin over, every mode and corner | sign-off electrical, full-4c |
-| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing, full-4c |
-| cells | about 50,000, at most 100,000 | 36,253 synthesized, 48,406 final (without taps) | full-4c |
-| bench coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off coverage, full-4c |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 14 of 20: **open** | sign-off mutants, full-4c |
-| scan | every chain shifts | 8 chains, 6,735 flops | check-scan-shift, full-4c |
-| no macro access in idle | the specification's rule behind the idle limit | none outside the sweep's visits (RTL) | check-idle-access, CI on 4241e17 |
+| core clock, setup at SS with OCV and uncertainty | 840 ps, slack at least 0 | +2.5 ps, TNS 0, after extraction (-41.4 ps before the ECO stage, -17.0 ps after its sizing) | sign-off slack |
+| hold at FF and SS | slack at least 0 | +5.3 ps (FF), +21.0 ps (SS), with 1,117 hold buffers | sign-off slack |
+| transmit throughput | at most 2.0 cycles per header | 2.000 | sign-off bench |
+| receive throughput | at most 2.0 cycles per header | 2.000 | sign-off bench |
+| header-to-decision latency, uncontended | at most 10 cycles | 7 | sign-off bench |
+| bank round trip | identical for every bank, at most 4 cycles | 4 cycles for every bank by construction; worst setup slack 166.6 ps (bank 1), extracted | check-bank-slack |
+| idle-to-load standard-cell power | at most 15% | 9.0% (1.380 over 15.360 mW), routed netlist with its SPEF | check-power-ratio |
+| SLVT share of cells | at most 35% | 13.8% (6,056 of 43,929 cells) | check-slvt |
+| starting utilization, square outline | 52% | 52.58% with taps at the floorplan; 55.1% final | check-utilization |
+| outline frozen at RTL freeze | at most 41,445 um2 | 41,444.8 um2 (203.58 um square) | sign-off goals |
+| signal layers | M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only | sign-off routing |
+| static IR drop | at most 3% a rail | 1.95% (13.6 mV), fed at the M9 supply pins | sign-off ir |
+| port registers from the mean clock arrival | 5% of the period or 30 ps (42 ps on clk) | 36.7 ps (clk, SS), 25.9 ps (clk, FF) | check-clock |
+| slew, capacitance, fanout | at most 320 ps | no pin over, every mode and corner | sign-off electrical |
+| DRC, LVS, routing | clean | clean, 0 router violations | sign-off drc, lvs, routing |
+| cells | about 50,000, at most 100,000 | 36,253 synthesized, 43,929 final (without taps) | sign-off size |
+| bench coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 25 of 30, 14 of 20: **open** | sign-off mutants |
+| scan | every chain shifts | 8 chains, 6,735 flops | check-scan-shift |
+| no macro access in idle | the specification's rule behind the idle limit | none outside the sweep's visits (RTL) | check-idle-access |
+
+Closed: every target of the table but the mutant score, in one whole run from a clean build folder.
 
 Open, and why:
 
 - Mutants: 25 of 30 against 26, after three attempts. By reasoning, none of the five survivors can be seen at the ports as the interface specifies them: survivor 6 needs a counter queue depth that traffic does not reach, survivor 11 moves ready only where the interface leaves the order free, two leave every port trace unchanged, and survivor 24 breaks the rule that no macro is accessed without a request, which shows only at the macro pins. A monitor of those pins catches it, but the sign-off design check refuses a bench that reaches inside the design, so the monitor runs as the own check `make check-idle-access` (`doc/verification.rst`, `signoff/pending`).
-- full-4c is not a clean whole run. Setup closes only through the ECO stage's useful skew (`runs/full-4c.rst`), on a routed database of the flow of `10d346d`. The current flow's own whole run, `full-5` (`make signoff` from a clean build folder, `runs/full-5.rst`), gives SIGNOFF FAIL: setup -19.4 ps on 4 endpoints of the same receive control group after its ECO stage (-41.4 ps before it, where full-4 read -36.5 ps), and `rebuilt` and `record` compare it with full-4c's committed views and figures. With the revised useful-skew step of `44d9e40` its ECO stage reaches -14.3 ps on one endpoint (`full-5c`). It needs 1,102 hold buffers where full-4 needed 5,579, and that smaller hold slack at FF is what leaves the last register without room for a delay cell.
-- Release 1.0 has not been made: it needs a whole `make signoff` from a fresh clone that closes, and no whole run of the current flow does yet.
-- The gated subtrees are balanced to within 22 ps of each other at SS by a measured step after the tree (`runs/cts-balance.rst`), but the insertion delay did not come down: the latest groups (the bank macro gates and the learn engine's entry group) set it.
-- Bank count. `BANKS` = 8: as placed, full-2 has 53,278 cells and full-4c 48,406, nearest the estimate of 50,000 (`runs/synth-count.rst`).
+- Setup closes only through the ECO stage. Sizing on the extracted parasitics leaves seven receive control registers up to 17 ps short, and a delay cell on their own clock pins (useful skew, two cells) closes them (`runs/full-5d.rst`). Before the ECO stage the block misses by 41.4 ps. The global-route repair stops at about -33 ps on the paths into the bank request registers, and a second repair pass did not move it (`runs/trial-cts-grt.rst`).
+- The gated subtrees are balanced to 22 ps on placement estimates, but after routing their mean arrivals at SS span 340.8 to 401.3 ps (`make check-clock`, `doc/floorplan.rst`). The insertion delay did not come down.
+- Bank count. `BANKS` = 8: as placed, full-2 has 53,278 cells and full-6 43,929, nearest the estimate of 50,000 (`runs/synth-count.rst`).
 - IR drop is fed at the block's M9 supply pins. The chip's own share of the drop comes on top (`doc/integration.rst`).
+
+## Hand-off views
+
+`make views` builds the GDS, the final netlist, the SPEF, an SDC for each mode and the LEF abstract and Liberty models at SS and FF, each model in an OpenROAD session of its own corner, in `build/veb/views/` (it runs the flow first when needed). `make abstracts` copies the LEF and the two Liberty models to `views/`, where they are committed from run `full-6`; sign-off's `rebuilt` check holds them equal to the ones just built. What the chip needs to place, clock, feed and time the block is in `doc/integration.rst`, and the macro and pin tables in `doc/floorplan_macros.rst`.
 
 ## RTL freeze
 

@@ -29,7 +29,7 @@ Port rules that every run checks:
 - After ``rst_n`` falls, ready is low from the fourth edge on, no decision is sampled from the fourth edge on, and no header is taken until ready rises again. With ``test_mode`` high all three hold from the second edge on.
 - Ready follows the link credit rule on every edge from the one at which it rises after a reset (see below).
 
-The credit rule is checked edge by edge. The specification gives a counter of at most two credits that gains one every second cycle and spends one for each header, and ready is low while 8 headers are without a decision. It leaves open which cycles gain a credit, and whether ready already counts the credit gained in its own cycle. The testbench therefore follows four readings of the rule, starting with two credits when ready rises, and drops a reading as soon as ready contradicts it. A run fails when no reading is left. Ready high when the rule says low is always a failure. Ready low when the rule says high is a failure on the receive link, and on the transmit link only when the AHB port and receive deliveries have both been quiet for 32 cycles, because the transmit link may also wait for an anti-spoof access or a full counter queue. The testbench takes it that a counter queue can fill only when receive deliveries or snapshots compete for the counter macros. Each run prints the largest number of headers without a decision, overall and while ready was held to the rule from both sides.
+The credit rule is checked edge by edge, as the interface specification gives it (section Order, rate and latency). The testbench starts each link at the first edge after a core reset at which its ready is sampled high, with two credits. It adds a credit at every second edge from there while the link holds fewer than two, takes one for each header, and expects ready at an edge to be high when the credits held after the previous edge are at least one and fewer than 8 headers are without a decision, and low otherwise. The count restarts after every core reset. A run fails at the first edge that breaks the rule. Ready high when the rule says low always breaks it. Ready low when the rule says high breaks it on the receive link, and on the transmit link only when the AHB port and receive deliveries have both been quiet for 32 cycles, because the transmit link may also wait for an anti-spoof access or a full counter queue. The testbench takes it that a counter queue can fill only when receive deliveries or snapshots compete for the counter macros. A failure prints the last 12 edges of the link. Each run prints the largest number of headers without a decision, overall and while ready was held to the rule from both sides.
 
 Counter update queues. The analysis of the surviving mutants below needs a bound on the words that the counter update queues hold, so every run computes one from its port trace and fails if it reaches the depth at which the last entries are used (4 words for macro 0, 14 for macro 1). Each decision that updates a counter of a macro (macro 0: transmit local and wire; macro 1: spoof drops and receive deliveries) adds at most one word, and a queue issues one word a cycle while it holds one, except in the one cycle that a snapshot takes the read ports. That cycle lies between the address phase of the ``SNAP_FUNCTION`` write and its completion, and the bound places it where it adds most. Updates of a queued word merge, and a word leaves within 15 issues and two snapshots, so a queue also holds no more words than there are functions updated in the last 24 cycles. The bound covers any fixed delay of up to 4 cycles from a decision to its queue, the same on both links. Each run prints it: ``counters`` reaches 2 words for macro 0 and 5 for macro 1, ``workload`` 1 and 2, every other run 1 and 1.
 
@@ -170,7 +170,7 @@ Mutants 24 and 102 break the rule that no macro is accessed without a request. T
      - The change shows only when a spoof drop arrives while 14 words are queued. The queue issues a word every cycle except the one cycle that a snapshot takes, and snapshots come about 20 cycles apart because each is an AHB write. It grows by one word in a cycle only when a spoof drop and a delivery for two new words arrive together, so both links have to decide one header a cycle at the same time. A link can keep that up for about 11 cycles, from its 8 headers without a decision and the few headers its credits let in meanwhile, and the transmit link takes no header once 4 words are queued. Counting bank stalls as free, and with both bursts aligned and a snapshot inside them, the queue holds at most 12 words when the last spoof drop of the burst arrives and 13 at its peak. Between bursts it drains, because each link averages one header every two cycles. The bound that every run computes from its port trace stays at 5 words in ``counters`` and fails the run at 14.
    * - 11
      - ``credit_phase`` leaves the core reset at 1.
-     - Each link gains its credit on the other cycle of every pair, so after two back-to-back headers ready rises one cycle earlier or later. The port trace changes, but the interface specification leaves open which cycles gain a credit, and the testbench accepts both phases.
+     - Each link gains its credit on the other cycle of every pair, so after two back-to-back headers ready rises one cycle earlier or later. The testbench now holds ready to the phase that the interface specification fixes, and fails on this change.
    * - 12
      - The request register of bank 1 leaves the core reset holding a valid request.
      - The bank makes one access in the first cycle after the reset, with the zero write that the init engine presents during reset. The init engine writes zeros to every row afterwards, and no lookup is granted before it ends, so neither the table nor a lookup result changes.

@@ -501,20 +501,18 @@ module veb_tb;
     return (l == TX) ? "transmit" : "receive";
   endfunction
 
-  // Link credit. The specification gives a counter of at most two credits that gains one
-  // every second cycle and spends one for each header, and ready falls while 8 headers
-  // wait for their decisions. Which cycles gain, and whether ready already counts the
-  // credit gained in its own cycle, are left to the design, so the four readings are
-  // followed from the edge at which ready rises and each one that ready contradicts is
-  // dropped. The transmit link may also wait for anti-spoof accesses and while a counter
+  // Link credit. Edge r is the first edge after a core reset at which the link's ready is
+  // sampled high. The link holds two credits at r, gains one at r + 2, r + 4 and so on
+  // while it holds fewer than two, and spends one for each header. Ready at an edge counts
+  // the credits held after the previous edge, and it is low while 8 headers wait for their
+  // decisions. The transmit link may also wait for anti-spoof accesses and while a counter
   // queue is full. We take it that a queue can fill only when receive deliveries or
   // snapshots compete with the transmit updates for the counter macros, so transmit ready
   // is held to the rule from below only when no receive delivery has left and the AHB
   // port has been idle for QUIET_CYCLES.
-  localparam int READINGS = 4;
   localparam int QUIET_CYCLES = 32;
-  int credit [2][READINGS];
-  bit reading_alive [2][READINGS];
+  int credit [2];
+  int credit_start [2];
   bit link_checked [2];
   string link_trace [2][$];
   int in_flight_max [2];
@@ -534,18 +532,14 @@ module veb_tb;
   end
 
   function automatic void check_credit(int l, int at_edge, logic ready, bit taken, int waiting, bit from_below);
-    bit any = 1'b0;
     bit gain;
-    int gained;
     bit open;
     if (!link_checked[l]) begin
       if (!ready) begin
         return;
       end
-      for (int c = 0; c < READINGS; c++) begin
-        credit[l][c] = 2;
-        reading_alive[l][c] = 1'b1;
-      end
+      credit[l] = 2;
+      credit_start[l] = at_edge;
       link_checked[l] = 1'b1;
       link_trace[l].delete();
     end
@@ -553,28 +547,19 @@ module veb_tb;
     if (link_trace[l].size() > 12) begin
       void'(link_trace[l].pop_front());
     end
-    for (int c = 0; c < READINGS; c++) begin
-      if (!reading_alive[l][c]) begin
-        continue;
-      end
-      gain = ((at_edge + c) % 2) == 0;
-      gained = (credit[l][c] + int'(gain) > 2) ? 2 : credit[l][c] + int'(gain);
-      open = ((c >= 2) ? gained : credit[l][c]) >= 1 && waiting < 8;
-      if ((ready && !open) || (!ready && open && from_below)) begin
-        reading_alive[l][c] = 1'b0;
-        continue;
-      end
-      credit[l][c] = gained - int'(taken);
-      any = 1'b1;
-    end
-    if (!any) begin
+
+    open = credit[l] >= 1 && waiting < 8;
+    if ((ready && !open) || (!ready && open && from_below)) begin
       string trace = "";
       foreach (link_trace[l][i]) begin
         trace = {trace, link_trace[l][i]};
       end
-      fail($sformatf("%s ready %0d at edge %0d breaks the credit rule (two credits, one gained every second cycle, at most 8 headers without a decision); edge:ready (r, T taken, - low) and headers waiting:%s",
-                     link_name(l), ready, at_edge, trace));
+      fail($sformatf("%s ready %0d at edge %0d breaks the credit rule (two credits at edge %0d when ready rose, one gained every second edge from it, %0d held before this edge, at most 8 headers without a decision); edge:ready (r, T taken, - low) and headers waiting:%s",
+                     link_name(l), ready, at_edge, credit_start[l], credit[l], trace));
     end
+
+    gain = at_edge > credit_start[l] && (at_edge - credit_start[l]) % 2 == 0 && credit[l] < 2;
+    credit[l] = credit[l] + int'(gain) - int'(taken);
   endfunction
 
   // Counter update queues. The survivor analysis in verification.rst rests on a bound of the

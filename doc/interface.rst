@@ -156,7 +156,7 @@ Order, rate and latency
 
 Each accepted header gets exactly one decision, and the decisions of one link come in the order in which the link accepted the headers. The two links are independent, so a transmit decision and a receive decision can come in any order relative to each other.
 
-A link takes at most one header every two cycles on average. It holds a credit counter of at most two credits, gains a credit every second cycle and spends one for each header, so after an idle period it can take two headers on consecutive cycles. The credits are gained at fixed edges, so that a cycle model of the block can predict ready exactly. Let edge r be the first rising edge of ``clk`` after a core reset at which the link's ready is sampled high. The link holds two credits at edge r and gains one at edges r + 2, r + 4 and so on while it holds fewer than two. Ready sampled at an edge counts the credits held after the previous edge, so a credit gained at an edge can first be spent at the next. With a header offered in every cycle and no contention, the link takes one header every two cycles. Two steady flows whose destination keys share a bank, such as every transmit header to one station and every receive header to another, keep this rate on both links. Ready also falls while a link has 8 headers without a decision, and the transmit link waits while a counter update queue is full.
+A link takes at most one header every two cycles on average. It holds a credit counter of at most two credits, gains a credit every second cycle and spends one for each header, so after an idle period it can take two headers on consecutive cycles. The credits are gained at fixed edges, so that a cycle model of the block can predict ready exactly. Let edge r be the first rising edge of ``clk`` after a core reset at which the link's ready is sampled high. The link holds two credits at edge r. At edges r + 2, r + 4 and so on it gains one, unless it held two before the edge. Ready sampled at an edge counts the credits held after the previous edge, so a credit gained at an edge can first be spent at the next. With a header offered in every cycle and no contention, the link takes one header every two cycles. Two steady flows whose destination keys share a bank, such as every transmit header to one station and every receive header to another, keep this rate on both links. Ready also falls while a link has 8 headers without a decision, and the transmit link waits while a counter update queue is full.
 
 Without contention, a header accepted at edge n has its decision register loaded at edge n + 6, so the receiver samples the decision at edge n + 7. The latency counted between the two sampling edges is therefore 7 cycles, against the specification's limit of 10 cycles without contention. Contention for a bank or for the counter macros can delay a decision, never reorder it.
 

@@ -154,7 +154,7 @@ What is not checked
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-On the frozen RTL, ``make ci-function`` catches 25 of the 30 mutants drawn over all modules, one fewer than the 26 required, and 14 of the 20 drawn in control logic, as many as required. We looked for a stimulus that shows each survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
+On the frozen RTL, ``make ci-function`` catches 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn in control logic, as many as required in both draws. Mutant 11 (``credit_phase`` leaving the core reset at 1) survived until the interface specification fixed the edges at which a link gains its credits. The credit check now holds ready to those edges, and the ``latency`` run catches the mutant. We looked for a stimulus that shows each remaining survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
 
 Mutants 24 and 102 break the rule that no macro is accessed without a request. The bench cannot watch the macro pins, because the sign-off design check fails any bench that reaches inside the design, and a ``bind`` does. The project's own check ``make check-idle-access`` binds its checker outside the bench and fails on its bad input, which makes the change of mutant 24 in every bank. The sign-off command does not run that check, so both mutants still count as survivors in its score.
 
@@ -168,9 +168,6 @@ Mutants 24 and 102 break the rule that no macro is accessed without a request. T
    * - 6
      - In ``veb_counters``, a spoof drop merges into entry 13 of the spoof-drop and received queue whenever that entry holds a word, whatever its function.
      - The change shows only when a spoof drop arrives while 14 words are queued. The queue issues a word every cycle except the one cycle that a snapshot takes, and snapshots come about 20 cycles apart because each is an AHB write. It grows by one word in a cycle only when a spoof drop and a delivery for two new words arrive together, so both links have to decide one header a cycle at the same time. A link can keep that up for about 11 cycles, from its 8 headers without a decision and the few headers its credits let in meanwhile, and the transmit link takes no header once 4 words are queued. Counting bank stalls as free, and with both bursts aligned and a snapshot inside them, the queue holds at most 12 words when the last spoof drop of the burst arrives and 13 at its peak. Between bursts it drains, because each link averages one header every two cycles. The bound that every run computes from its port trace stays at 5 words in ``counters`` and fails the run at 14.
-   * - 11
-     - ``credit_phase`` leaves the core reset at 1.
-     - Each link gains its credit on the other cycle of every pair, so after two back-to-back headers ready rises one cycle earlier or later. The testbench now holds ready to the phase that the interface specification fixes, and fails on this change.
    * - 12
      - The request register of bank 1 leaves the core reset holding a valid request.
      - The bank makes one access in the first cycle after the reset, with the zero write that the init engine presents during reset. The init engine writes zeros to every row afterwards, and no lookup is granted before it ends, so neither the table nor a lookup result changes.

@@ -74,7 +74,8 @@ hold WNS at FF                +4.6 ps         +4.6 ps
 the clock cells held afterwards. It stopped in its first round: ``insert_buffer`` crashed with
 signal 8 in the detailed placer (``dpl::Opendp::pointOffMacro`` under
 ``insertBufferPostProcess``), since no detailed placement had run in that session. It was not
-run again.
+run again. An earlier start with the clock cells held before the balancing stopped at once with
+``RSZ-3017``, since ``insert_buffer`` does not buffer a held driver's net.
 
 Neither trial went through detailed routing, so neither has an extracted spread. Neither change is
 in the flow: the closing runs keep the flow of release 1.0. A later flow should hold the clock

@@ -71,15 +71,35 @@ hold WNS at FF                +4.6 ps         +4.6 ps
 ============================  ==============  ================
 
 ``trial-clock-grt``: a second balancing pass on global-route estimates before the repairs, with
-the clock cells held afterwards. It stopped in its first round: ``insert_buffer`` crashed with
-signal 8 in the detailed placer (``dpl::Opendp::pointOffMacro`` under
-``insertBufferPostProcess``), since no detailed placement had run in that session. It was not
-run again. An earlier start with the clock cells held before the balancing stopped at once with
-``RSZ-3017``, since ``insert_buffer`` does not buffer a held driver's net.
+the clock cells held afterwards. The first start stopped at once with ``RSZ-3017``, because the
+cells were held before the balancing and ``insert_buffer`` does not buffer a held driver's net.
+The second crashed in its first round: ``insert_buffer`` took signal 8 in the detailed placer
+(``dpl::Opendp::pointOffMacro`` under ``insertBufferPostProcess``), since no detailed placement had
+run in that session. The third ran one ``detailed_placement`` first, at four threads because the
+closing run held eight cores, so its repair is not comparable cell for cell with full-6's.
+
+The pass added 140 delay cells in two rounds and took the group means from 425.7 to 456.0 ps to
+448.3 to 468.6 ps (20.3 ps). The setup repair then reached -22.7 ps inside its own loop (full-6:
+-33.0 ps), with 1,801 VT swaps, but the stage's summary after the incremental global route and
+legalization read -96.7 ps. A fresh session that routed the saved database globally again read
+-30.7 ps, worst into ``req_key[130]``. The two readings of one database are not explained here.
+
+=====================================  ================  ================  ================
+group means after the repairs, SS      trial-clock-held  trial-clock-grt   full-6, routed
+=====================================  ================  ================  ================
+global-route estimate (fresh session)  429.1 to 468.3    452.1 to 480.9    --
+spread                                 39.2 ps           28.8 ps           --
+placement estimate, spread             20.3 ps           28.9 ps           49.5 ps
+extracted, spread                      --                --                63.1 ps
+=====================================  ================  ================  ================
 
 Neither trial went through detailed routing, so neither has an extracted spread. Neither change is
-in the flow: the closing runs keep the flow of release 1.0. A later flow should hold the clock
-cells through every repair (route stage and ECO stage), and balance again on global-route
-estimates after one ``detailed_placement`` in the session. By the figures above that should bring
-the extracted spread to about 40 ps with the first change and towards the 20 ps aim with both,
-which is an expectation, not a measurement.
+in the flow: the closing run keeps the flow of release 1.0. The balancing pass also adds about 20
+ps of insertion delay and 140 cells on the ungated clock, whose cost in idle power was not
+measured.
+
+A later flow should hold the clock cells through every repair, in the route stage and the ECO
+stage. By the figures above that alone should bring the extracted spread to about 40 ps. A
+balancing pass on global-route estimates took the estimate after the repairs to 28.8 ps, but the
+setup summary of that stage has to be understood first. Both are expectations from estimates, not
+measurements after extraction.

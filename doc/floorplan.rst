@@ -169,17 +169,18 @@ clock pins below it, and puts the kit's hold buffers or a small buffer before th
 until every group's mean arrival is within 8 ps of the latest at the slow corner. The flops of one
 gate arrive within about 15 ps of each other. In run ``full-4`` the group means span 404.9 to
 426.9 ps and 264 cells do the balancing. They run with the ungated clock, and the idle share of
-standard-cell power was 8.9%. Later timing repair leaves the clock network alone.
+standard-cell power was 8.9%.
 
-The balancing works on placement estimates, and the routed clock does not keep that spread. On
-the extracted database of run ``full-5d``, with the same tree, the mean arrivals of the 115 groups
-span 340.8 to 401.3 ps at the slow corner (``make check-clock`` prints each group). The estimate
-puts the whole clock on M5, while the router spreads the gate nets over M4 to M7 with detours
-that differ from group to group. In a session on full-5's databases (not a committed script), the
-group means on placement estimates and on global-route estimates both differed from the extracted
-ones by a standard deviation of 11 to 12 ps from group to group, so balancing on global routes
-would not have helped. The spread is open, and the ECO stage below makes up for it where it costs
-setup.
+The routed clock does not keep that spread. On the extracted database of run ``full-6`` the mean
+arrivals of the 115 groups span 340.8 to 401.3 ps at the slow corner (``make check-clock`` prints
+each group). Most of it comes from the route stage's setup repair, which swapped six cells of the
+ungated tree to SLVT: the root buffer, the three buffers of the branch to the south and two
+balancing cells. The groups below them, the counters and counter registers, arrive 25 to 43 ps
+early. With those six cells back at LVT on the same parasitics, the extracted means follow the
+placement estimate to a standard deviation of 6.3 ps, and four large groups in the centre of the
+die, where the clock routes detour, arrive 17 to 26 ps late. The flow does not yet hold the clock
+cells out of the repairs. The spread is open (run record on the clock group spread), and the ECO
+stage below makes up for it where it costs setup.
 
 The ECO stage on the routed block adds the only exception. Where sizing on the extracted
 parasitics leaves a register short of setup, or within 5 ps of it, the register's clock pin is

@@ -14,7 +14,7 @@ come from the run ``place-rtl-2`` (see runs/). Slack figures rest on the typical
 and are estimates. The picture runs/placed.png is drawn from the placed database by
 scripts/placed_image.tcl (``make placed-image``), with the cells coloured by unit. The script now
 also labels each macro with its bank number or its name, and ``make routed-image`` draws
-runs/routed.png the same way from a finished run (``full-6``); runs/placed.png predates the labels.
+runs/routed.png the same way from a finished run (``full-7``); runs/placed.png predates the labels.
 
 Outline
 -------

@@ -173,8 +173,8 @@ standard-cell power was 8.9%.
 
 The routed clock does not keep that spread. On the extracted database of run ``full-6`` the mean
 arrivals of the 115 groups span 340.8 to 401.3 ps at the slow corner (``make check-clock`` prints
-each group). Most of it comes from the route stage's setup repair, which swapped six cells of the
-ungated tree to SLVT: the root buffer, the three buffers of the branch to the south and two
+each group). About 23 ps of it comes from the route stage's setup repair, which swapped six cells
+of the ungated tree to SLVT: the root buffer, the three buffers of the branch to the south and two
 balancing cells. The groups below them, the counters and counter registers, arrive 25 to 43 ps
 early. With those six cells back at LVT on the same parasitics, the extracted means follow the
 placement estimate to a standard deviation of 6.3 ps, and four large groups in the centre of the

@@ -4,11 +4,11 @@
 
 ![routed block, cells coloured by unit](runs/routed.png)
 
-**Release 1.0** is commit `889fdec`: the flow of `6277e1b` as the whole run `full-6` built it (`make signoff` from a fresh clone with an empty build folder), with that run's abstracts and sign-off figures committed (`runs/full-6.rst`, `runs/release-1.0.rst`). Release 1.0 is **not signed off**. Every check of the sign-off command passes on it, setup and hold at every corner with extracted parasitics, DRC, LVS, routing, the power grid, IR drop, clocks, electrical and the bench on the netlists among them, except the mutant score, which is 25 of 30 against 26 and stands open in `signoff/pending`. The sign-off verdict is SIGNOFF OPEN (29 passed), and `signoff run --release`, which allows nothing open, gives SIGNOFF FAIL on the mutant score alone (30 passed). Every own check passes.
+**Release 1.1** is commit `a0c8396`, the frozen RTL of `d2c0c45` with the flow of `6277e1b`, as run `full-7` built it with `make signoff` from a fresh clone and an empty build folder, in one run (`runs/full-7.rst`, `runs/release-1.1.rst`). Release 1.1 is **signed off**: the sign-off command gives SIGNOFF PASS (31 passed; frozen, antenna and levels not applicable), in `make signoff` and again with `--release`, and every own check passes. Its layout and figures are byte for byte those of release 1.0 (`889fdec`, run `full-6`), which was not signed off because its mutant score was 25 of 30. The interface specification now fixes the edges at which a link gains its credits, and the bench holds ready to them (`runs/mutants.rst`).
 
 ## Targets and measured results
 
-From run `full-6` (frozen RTL `d2c0c45`, flow of `6277e1b`), sign-off figures recorded in `runs/signoff.csv`. Figures at the slow corner rest on the typical-only SRAM views and are estimates.
+From run `full-7` (frozen RTL `d2c0c45`, flow of `6277e1b`, commit `a0c8396`), whose figures equal those of `full-6` recorded in `runs/signoff.csv`. Figures at the slow corner rest on the typical-only SRAM views and are estimates.
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
@@ -29,23 +29,23 @@ From run `full-6` (frozen RTL `d2c0c45`, flow of `6277e1b`), sign-off figures re
 | DRC, LVS, routing | clean | clean, 0 router violations | sign-off drc, lvs, routing |
 | cells | about 50,000, at most 100,000 | 36,253 synthesized, 43,929 final (without taps) | sign-off size |
 | bench coverage | 90% lines and branches | 99.6% lines, 99.3% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 14 of 20: **open** | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | sign-off mutants |
 | scan | every chain shifts | 8 chains, 6,735 flops | check-scan-shift |
 | no macro access in idle | the specification's rule behind the idle limit | none outside the sweep's visits (RTL) | check-idle-access |
 
-Closed: every target of the table but the mutant score, in one whole run from a clean build folder.
+Closed: every target of the table, in one whole run from a clean build folder.
 
-Open, and why:
+Narrow or short of an aim, and why:
 
-- Mutants: 25 of 30 against 26, after three attempts. By reasoning, none of the five survivors can be seen at the ports as the interface specifies them: survivor 6 needs a counter queue depth that traffic does not reach, survivor 11 moves ready only where the interface leaves the order free, two leave every port trace unchanged, and survivor 24 breaks the rule that no macro is accessed without a request, which shows only at the macro pins. A monitor of those pins catches it, but the sign-off design check refuses a bench that reaches inside the design, so the monitor runs as the own check `make check-idle-access` (`doc/verification.rst`, `signoff/pending`).
 - Setup closes only through the ECO stage. Sizing on the extracted parasitics leaves seven receive control registers up to 17 ps short, and a delay cell on their own clock pins (useful skew, two cells) closes them (`runs/full-5d.rst`). Before the ECO stage the block misses by 41.4 ps. The global-route repair stops at about -33 ps on the paths into the bank request registers, and a second repair pass did not move it (`runs/trial-cts-grt.rst`).
-- The gated subtrees are balanced to 22 ps on placement estimates, but after routing their mean arrivals at SS span 340.8 to 401.3 ps (`make check-clock`, `doc/floorplan.rst`). The insertion delay did not come down.
+- The gated subtrees are balanced to 20 ps on placement estimates, but after routing their mean arrivals at SS span 340.8 to 401.3 ps (`make check-clock`), against an aim of 20 ps. About 23 ps of it comes from the route stage's setup repair, which swaps six clock tree cells to SLVT; the rest is estimate error, largest in four central groups. Holding the clock cells out of the repairs and a second balancing pass on global-route estimates were tried up to global routing and not adopted (`runs/clock-spread.rst`, `doc/floorplan.rst`). The insertion delay did not come down.
+- Both mutant bars are met with no margin (26 of 30, 14 of 20). The four survivors of the first draw cannot be seen at the ports as the interface specifies them (`doc/verification.rst`); survivor 24, an idle bank read, shows only at the macro pins, which the own check `make check-idle-access` watches.
 - Bank count. `BANKS` = 8: as placed, full-2 has 53,278 cells and full-6 43,929, nearest the estimate of 50,000 (`runs/synth-count.rst`).
 - IR drop is fed at the block's M9 supply pins. The chip's own share of the drop comes on top (`doc/integration.rst`).
 
 ## Hand-off views
 
-`make views` builds the GDS, the final netlist, the SPEF, an SDC for each mode and the LEF abstract and Liberty models at SS and FF, each model in an OpenROAD session of its own corner, in `build/veb/views/` (it runs the flow first when needed). `make abstracts` copies the LEF and the two Liberty models to `views/`, where they are committed from run `full-6`; sign-off's `rebuilt` check holds them equal to the ones just built. What the chip needs to place, clock, feed and time the block is in `doc/integration.rst`, and the macro and pin tables in `doc/floorplan_macros.rst`.
+`make views` builds the GDS, the final netlist, the SPEF, an SDC for each mode and the LEF abstract and Liberty models at SS and FF, each model in an OpenROAD session of its own corner, in `build/veb/views/` (it runs the flow first when needed). `make abstracts` copies the LEF and the two Liberty models to `views/`, where they are committed from run `full-6` and equal those of `full-7`; sign-off's `rebuilt` check holds them equal to the ones just built. What the chip needs to place, clock, feed and time the block is in `doc/integration.rst`, and the macro and pin tables in `doc/floorplan_macros.rst`.
 
 ## RTL freeze
 
@@ -63,7 +63,7 @@ The RTL is frozen at commit `d2c0c45`. The floorplan of that RTL at the specific
 | `views/` | hand-off abstracts: the LEF and the Liberty models at SS and FF (`make abstracts`, `doc/integration.rst`) |
 | `flow/` | synthesis, floorplan, power grid, placement, clock tree, routing, ECO repair and finishing, one Tcl script per stage, driven by `make` |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configuration and the locked limits (open items go in `signoff/pending`, empty since release 1.1) |
 | `doc/` | specification, interface, floorplan, learn engine, protocol model, verification plan, design review, project checks, integration notes |
 | `runs/` | table of runs, a record of each run that decided something, pictures |
 | `tests/cases/` | inputs that the project's checks must reject |

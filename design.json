@@ -41,6 +41,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=learn", "+test=aging", "+test=ecc", "+test=counters",
                  "+test=ahb", "+test=core_reset", "+test=core_reset +test_mode=1", "+test=fabric_reset",
+                 "+test=fabric_reset +test_mode=1",
                  "+test=contention"]
   },
   "spec": "doc/specification.rst",

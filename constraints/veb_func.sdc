@@ -61,7 +61,9 @@ set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_clock -max 1250 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[7]}]
 
-# AHB-Lite, north; hresetn is released synchronously to hclk, so it is timed like the other inputs
+# AHB-Lite, north
+# hresetn may fall at any time but rises on an hclk edge. It reaches only the slave's reset sample
+# register, so its input delay times the release like the other inputs.
 set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
 set_input_delay {*}$fabric_clock -max 1250 $ahb_inputs
@@ -76,12 +78,6 @@ set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_max_delay 840 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# fabric reset into the core
-# hresetn also enters a reset synchronizer on clk: the bound is its 1250 ps input budget plus
-# one core period, and the crossing has no hold relation.
-set_max_delay 2090 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # request and acknowledge handshake between the clocks
 # The request, acknowledge and their held address and data pass through two-stage synchronizers

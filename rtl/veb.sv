@@ -55,7 +55,6 @@ module veb
   // resets
   logic rst_early;
   logic rst;
-  logic fabric_rst;
 
   veb_reset_sync u_reset_core (
     .clk         (clk),
@@ -63,14 +62,6 @@ module veb
     .reset_n_in  (rst_n),
     .reset_early (rst_early),
     .reset       (rst)
-  );
-
-  veb_reset_sync u_reset_fabric (
-    .clk         (clk),
-    .test_mode   (test_mode),
-    .reset_n_in  (hresetn),
-    .reset_early (),
-    .reset       (fabric_rst)
   );
 
   // link credit phase
@@ -219,6 +210,8 @@ module veb
   logic [31:0] hs_rdata;
   logic        hs_error;
   logic        core_ready;
+  logic        fabric_reset_req;
+  logic        fabric_reset_done;
 
   // transmit ingress
   veb_tx_ingress #(.BANKS(BANKS)) u_tx_ingress (
@@ -500,7 +493,8 @@ module veb
   veb_regs #(.BANKS(BANKS)) u_regs (
     .clk                   (clk),
     .rst                   (rst),
-    .fabric_rst            (fabric_rst),
+    .fabric_reset_req      (fabric_reset_req),
+    .fabric_reset_done     (fabric_reset_done),
     .scan_en               (scan_en),
     .init_busy             (init_busy),
     .hs_req                (hs_req),
@@ -553,29 +547,31 @@ module veb
 
   // AHB-Lite slave
   veb_ahb_slave u_ahb (
-    .hclk       (hclk),
-    .hresetn    (hresetn),
-    .scan_en    (scan_en),
-    .hsel       (hsel),
-    .haddr      (haddr),
-    .htrans     (htrans),
-    .hwrite     (hwrite),
-    .hsize      (hsize),
-    .hburst     (hburst),
-    .hprot      (hprot),
-    .hwdata     (hwdata),
-    .hready     (hready),
-    .hreadyout  (hreadyout),
-    .hresp      (hresp),
-    .hrdata     (hrdata),
-    .hs_req     (hs_req),
-    .hs_write   (hs_write),
-    .hs_addr    (hs_addr),
-    .hs_wdata   (hs_wdata),
-    .hs_ack     (hs_ack),
-    .hs_rdata   (hs_rdata),
-    .hs_error   (hs_error),
-    .core_ready (core_ready)
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .scan_en         (scan_en),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hburst          (hburst),
+    .hprot           (hprot),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .hrdata          (hrdata),
+    .hs_req          (hs_req),
+    .hs_write        (hs_write),
+    .hs_addr         (hs_addr),
+    .hs_wdata        (hs_wdata),
+    .hs_ack          (hs_ack),
+    .hs_rdata        (hs_rdata),
+    .hs_error        (hs_error),
+    .core_ready      (core_ready),
+    .core_reset_req  (fabric_reset_req),
+    .core_reset_done (fabric_reset_done)
   );
 
 endmodule

@@ -1,8 +1,10 @@
 // AHB-Lite slave on hclk, the fabric end of the register handshake.
 // A transfer that passes the size, alignment, address map and core-ready checks holds its address
-// and write data on hs_addr/hs_wdata and raises hs_req once the previous acknowledge has been seen low.
-// The synchronized acknowledge loads the core's read data and error flag, and the transfer then ends
-// with OKAY or ERROR. Failed checks, and a core that drops core_ready while we wait, give ERROR at once.
+// and write data on hs_addr/hs_wdata and raises hs_req once the previous acknowledge has been seen low
+// and the core end is known to be clean. The synchronized acknowledge loads the core's read data and
+// error flag, and the transfer then ends with OKAY or ERROR. Failed checks, and a core that drops
+// core_ready while we wait, give ERROR at once. After a fabric reset, or a request abandoned that way,
+// the core end is asked to reset its half of the handshake, and new requests wait until it has.
 module veb_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
@@ -28,7 +30,9 @@ module veb_ahb_slave (
   input  logic        hs_ack,
   input  logic [31:0] hs_rdata,
   input  logic        hs_error,
-  input  logic        core_ready
+  input  logic        core_ready,
+  output logic        core_reset_req,
+  input  logic        core_reset_done
 );
 
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
@@ -45,8 +49,17 @@ module veb_ahb_slave (
   } state_t;
 
   state_t state;
+  state_t from_state;
   state_t state_next;
 
+  logic reset_sample;
+  logic ready_q;
+  logic error_q;
+  logic core_reset_owed;
+  logic core_reset_seen;
+  logic core_reset_start;
+  logic core_free;
+  logic abandon;
   logic ack_seen;
   logic ready_seen;
   logic take;
@@ -58,9 +71,18 @@ module veb_ahb_slave (
   logic data_clk;
   logic response_clk;
 
+  // fabric reset sample
+  // hresetn may fall at any point of the cycle, so this is the only register that samples it and
+  // every other register of the slave follows this one. A fall close to an edge then resets the
+  // whole slave one cycle later or none of it, never a part. The sample has a full hclk cycle to
+  // settle before it is used, and it forces hreadyout high and hresp low at once.
+  always_ff @(posedge hclk) begin
+    reset_sample <= ~hresetn;
+  end
+
   // core handshake synchronizers
-  // These two are left out of the fabric reset, so that they show the core's real state
-  // in the first cycle after hresetn rises.
+  // These are left out of the fabric reset, so that they show the core's real state in the first
+  // cycle after hresetn rises.
   veb_sync u_ack_sync (
     .clk (hclk),
     .rst (1'b0),
@@ -74,6 +96,40 @@ module veb_ahb_slave (
     .d   (core_ready),
     .q   (ready_seen)
   );
+
+  veb_sync u_core_reset_sync (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   (core_reset_done),
+    .q   (core_reset_seen)
+  );
+
+  // core end reset handshake
+  // A four-phase handshake of its own: the request rises only with the done level seen low, and
+  // falls when it is seen high. A new request to the core waits until the whole exchange is over,
+  // so an acknowledge of an abandoned access is cleared before any later access can see it.
+  assign abandon = (state == ACKNOWLEDGE) & ~ack_seen & ~ready_seen & ~reset_sample;
+  assign core_reset_start = core_reset_owed & ~core_reset_req & ~core_reset_seen;
+  assign core_free = ~reset_sample & ~core_reset_owed & ~core_reset_req & ~core_reset_seen;
+
+  always_ff @(posedge hclk) begin
+    if (reset_sample) begin
+      core_reset_owed <= 1'b1;
+      core_reset_req <= 1'b0;
+    end else begin
+      if (abandon) begin
+        core_reset_owed <= 1'b1;
+      end else if (core_reset_start) begin
+        core_reset_owed <= 1'b0;
+      end
+
+      if (core_reset_start) begin
+        core_reset_req <= 1'b1;
+      end else if (core_reset_seen) begin
+        core_reset_req <= 1'b0;
+      end
+    end
+  end
 
   // address phase checks
   assign take = hsel & hready & ((htrans == HTRANS_NONSEQ) | (htrans == HTRANS_SEQ));
@@ -91,12 +147,17 @@ module veb_ahb_slave (
   assign acceptable = mapped & (haddr[1:0] == 2'b00) & (hsize == 3'b010) & ready_seen;
 
   // transfer sequence
+  // In the cycle after a fabric reset was sampled the slave starts from READY, and it takes an
+  // address phase in that same cycle. AHB masters drive IDLE while hresetn is low, so nothing is
+  // taken during the reset itself.
+  assign from_state = reset_sample ? READY : state;
+
   always_comb begin
-    state_next = state;
-    request_next = hs_req;
+    state_next = from_state;
+    request_next = hs_req & ~reset_sample;
     capture = 1'b0;
 
-    case (state)
+    case (from_state)
       READY, ERROR_LAST: begin
         state_next = READY;
         if (take) begin
@@ -104,7 +165,7 @@ module veb_ahb_slave (
             state_next = ERROR_FIRST;
           end else if (hwrite) begin
             state_next = WRITE_DATA;
-          end else if (ack_seen) begin
+          end else if (ack_seen || !core_free) begin
             state_next = REQUEST;
           end else begin
             state_next = ACKNOWLEDGE;
@@ -116,7 +177,7 @@ module veb_ahb_slave (
       WRITE_DATA, REQUEST: begin
         if (!ready_seen) begin
           state_next = ERROR_FIRST;
-        end else if (!ack_seen) begin
+        end else if (!ack_seen && core_free) begin
           state_next = ACKNOWLEDGE;
           request_next = 1'b1;
         end else begin
@@ -151,25 +212,18 @@ module veb_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      state <= READY;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
-      hs_req <= 1'b0;
-    end else begin
-      state <= state_next;
-      hreadyout <= (state_next == READY) | (state_next == ERROR_LAST);
-      hresp <= (state_next == ERROR_FIRST) | (state_next == ERROR_LAST);
-      hs_req <= request_next;
-    end
+    state <= state_next;
+    ready_q <= (state_next == READY) | (state_next == ERROR_LAST);
+    error_q <= (state_next == ERROR_FIRST) | (state_next == ERROR_LAST);
+    hs_req <= request_next;
   end
+
+  assign hreadyout = ready_q | reset_sample;
+  assign hresp = error_q & ~reset_sample;
 
   // address and direction, held while hs_req is high
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      hs_addr[11:2] <= '0;
-      hs_write <= 1'b0;
-    end else if (take && (state == READY || state == ERROR_LAST)) begin
+    if (take && (from_state == READY || from_state == ERROR_LAST)) begin
       hs_addr[11:2] <= haddr[11:2];
       hs_write <= hwrite;
     end
@@ -180,13 +234,13 @@ module veb_ahb_slave (
   // write data
   veb_clock_gate u_data_gate (
     .clk         (hclk),
-    .enable      ((state == WRITE_DATA) | ~hresetn),
+    .enable      ((state == WRITE_DATA) | reset_sample),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (!hresetn) begin
+    if (reset_sample) begin
       hs_wdata <= '0;
     end else begin
       hs_wdata <= hwdata;
@@ -196,13 +250,13 @@ module veb_ahb_slave (
   // response from the core
   veb_clock_gate u_response_gate (
     .clk         (hclk),
-    .enable      (capture | ~hresetn),
+    .enable      (capture | reset_sample),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!hresetn) begin
+    if (reset_sample) begin
       hrdata <= '0;
       response_error <= 1'b0;
     end else begin

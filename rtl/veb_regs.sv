@@ -2,8 +2,8 @@
 // A synchronized request loads the held address, direction and write data, and in the next cycle
 // the access is performed and acknowledged, or, for a table, anti-spoof or snapshot command, handed to
 // its unit and acknowledged on that unit's done pulse. While the core initializes, an access is
-// acknowledged with an error and not performed. A fabric reset cancels the handshake but not a command
-// that a unit has already taken.
+// acknowledged with an error and not performed. The fabric end can ask for a reset of this end of the
+// handshake, which cancels an access not yet performed but not a command that a unit has already taken.
 module veb_regs
   import veb_pkg::*;
 #(
@@ -11,7 +11,8 @@ module veb_regs
 ) (
   input  logic                clk,
   input  logic                rst,
-  input  logic                fabric_rst,
+  input  logic                fabric_reset_req,
+  output logic                fabric_reset_done,
   input  logic                scan_en,
   input  logic                init_busy,
   input  logic                hs_req,
@@ -91,8 +92,8 @@ module veb_regs
   localparam int COUNTERS = 9;
 
   logic request_seen;
+  logic fabric_reset_seen;
   logic handshake_reset;
-  logic settle;
   logic unit_busy;
   logic unit_done;
   logic accept;
@@ -125,36 +126,44 @@ module veb_regs
   logic [COUNTERS-1:0] clear;
   logic [31:0] count [COUNTERS];
 
+  // reset requested by the fabric end
+  // This end stays in reset while the synchronized request is high, and the done level tells the
+  // fabric that the reset has been applied.
+  veb_sync u_fabric_reset_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (fabric_reset_req),
+    .q   (fabric_reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    fabric_reset_done <= fabric_reset_seen;
+  end
+
   // request synchronizer
   veb_sync u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (handshake_reset),
     .d   (hs_req),
     .q   (request_seen)
   );
 
   // handshake
-  // A fabric reset resets this end of the handshake but not the unit requests, so a command
+  // The fabric's reset clears this end of the handshake but not the unit requests, so a command
   // already handed over runs to its done pulse and blocks the next access until then.
-  // We also skip the first cycle after a reset, because the request synchronizer is shorter
-  // than the reset synchronizer and may still show the request that the reset abandoned.
-  assign handshake_reset = rst | fabric_rst;
+  assign handshake_reset = rst | fabric_reset_seen;
   assign unit_busy = table_req | spoof_req | snap_req;
   assign unit_done = table_done | spoof_done | snap_done;
-  assign accept = request_seen & ~settle & ~command_valid & ~hs_ack & ~unit_busy;
+  assign accept = request_seen & ~command_valid & ~hs_ack & ~unit_busy;
 
   // Handshake state, unit requests and the ready flag keep their values while no request is
-  // seen, nothing is owed to the fabric, no unit works and both resets have settled.
+  // seen, nothing is owed to the fabric, no unit works and no reset is applied.
   veb_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (handshake_reset | settle | ~core_ready | request_seen | command_valid | waiting | hs_ack | unit_busy),
+    .enable      (handshake_reset | ~core_ready | request_seen | command_valid | waiting | hs_ack | unit_busy),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
-
-  always_ff @(posedge control_clk) begin
-    settle <= handshake_reset;
-  end
 
   always_ff @(posedge control_clk) begin
     if (handshake_reset) begin

@@ -134,24 +134,17 @@ modes = ["func"]
 reason = "core reset pin, sampled by the core reset synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["hresetn"]
-to = ["u_reset_fabric.stage*"]
-modes = ["func"]
-reason = "fabric reset, synchronized into the core clock for the core end of the handshake"
-
-[[crossing]]
 scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
-reason = "the fabric reset is asserted at any time and released on an hclk edge, so the AHB slave uses it as a synchronous reset on hclk; its release is timed as an hclk input with the 1.25 ns budget of the specification"
+reason = "the fabric reset falls at any time and only one register, the slave's reset sample on hclk, takes it; every other fabric register follows that sample after it has had a full hclk cycle to settle, so a fall near an edge resets the whole slave or none of it. The release comes on an hclk edge and is timed as an hclk input with the 1.25 ns budget of the specification"
 
 # AHB handshake between the fabric and core clocks
 [[crossing]]
 scheme = "synchroniser"
-from = ["hs_req", "hs_ack"]
+from = ["hs_req", "hs_ack", "fabric_reset_req", "fabric_reset_done"]
 modes = ["func"]
-reason = "request and acknowledge levels of the four-phase handshake, each through a two-stage synchronizer"
+reason = "request and acknowledge levels of the four-phase register handshake and of the core end's reset handshake, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

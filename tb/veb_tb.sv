@@ -2984,6 +2984,45 @@ module veb_tb;
     end
     wait_quiet();
 
+    // fabric resets across one hclk edge
+    // The core may already have performed the abandoned access, so the read in the first cycle
+    // after the release must still return the register that it names.
+    stage_key(pool.key(host));
+    for (int trial = 0; trial < 120; trial++) begin
+      bit abandon_read = (trial % 3) != 2;
+      logic [11:0] target = abandon_read ? ((trial % 3) == 0 ? R_CTRL : R_SNAP_FUNCTION) : R_SWEEP_INTERVAL;
+      logic [31:0] old_value;
+      logic [31:0] new_value = 32'(16'h200 + trial);
+      reg_read(R_SWEEP_INTERVAL, old_value);
+      fork
+        ahb_transfer(target, !abandon_read, new_value, 3'd2, 1'b0, 1'b0, result);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          repeat (trial % 8) @(posedge hclk);
+          #(HCLK_PERIOD * real'($urandom_range(45, 5)) / 100.0);
+          hresetn = 1'b0;
+          @(posedge hclk);
+          #(0.1);
+          hresetn = 1'b1;
+        end
+      join
+      ahb_transfer(R_TABLE_MAC_HI, 1'b0, 0, 3'd2, 1'b1, 1'b0, result);
+      if (result.error) begin
+        fail("ERROR in the first fabric cycle after a one-edge fabric reset");
+      end
+      if (!abandon_read) begin
+        ahb_transfer(R_SWEEP_INTERVAL, 1'b0, 0, 3'd2, 1'b0, 1'b1, result);
+        if (result.data != old_value && result.data != new_value) begin
+          fail($sformatf("SWEEP_INTERVAL reads %08h after an abandoned write of %08h over %08h", result.data,
+                         new_value, old_value));
+        end
+        model.register_written(R_SWEEP_INTERVAL, result.data, cyc, cyc);
+      end
+    end
+    reg_write(R_SWEEP_INTERVAL, 32'h1000);
+    wait_quiet();
+
     // tables and counters untouched by the fabric resets
     for (int i = 0; i < 4; i++) begin
       table_read(pool.key(st[i]), found, entry);
@@ -3205,7 +3244,7 @@ module veb_tb;
       "counters": limit_cycles = 55000;
       "ahb": limit_cycles = 16000;
       "core_reset": limit_cycles = 30000;
-      "fabric_reset": limit_cycles = 16000;
+      "fabric_reset": limit_cycles = 30000;
       "contention": limit_cycles = 25000;
       default: limit_cycles = 60000;
     endcase

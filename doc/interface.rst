@@ -58,7 +58,7 @@ Ports
      - in
      - 1
      -
-     - fabric clock, 2.5 ns, asynchronous to ``clk``
+     - fabric clock, 2.5 ns, asynchronous to ``clk``, may stop while no AHB access is in progress
    * - ``hresetn``
      - in
      - 1
@@ -156,7 +156,7 @@ Order, rate and latency
 
 Each accepted header gets exactly one decision, and the decisions of one link come in the order in which the link accepted the headers. The two links are independent, so a transmit decision and a receive decision can come in any order relative to each other.
 
-A link takes at most one header every two cycles on average. It holds a credit counter of at most two credits, gains a credit every second cycle and spends one for each header, so after an idle period it can take two headers on consecutive cycles. The credits are gained at fixed edges, so that a cycle model of the block can predict ready exactly. Let edge r be the first rising edge of ``clk`` after a core reset at which the link's ready is sampled high. The link holds two credits at edge r. At edges r + 2, r + 4 and so on it gains one, unless it held two before the edge. Ready sampled at an edge counts the credits held after the previous edge, so a credit gained at an edge can first be spent at the next. With a header offered in every cycle and no contention, the link takes one header every two cycles. Two steady flows whose destination keys share a bank, such as every transmit header to one station and every receive header to another, keep this rate on both links. Ready also falls while a link has 8 headers without a decision, and the transmit link waits while a counter update queue is full.
+A link takes at most one header every two cycles on average. It holds a credit counter of at most two credits, gains a credit every second cycle and spends one for each header, so after an idle period it can take two headers on consecutive cycles. The credits are gained at fixed edges, so that a cycle model of the block can predict ready exactly. Let edge r be the first rising edge of ``clk`` after a core reset at which the link's ready is sampled high. The link holds two credits at edge r. At edges r + 2, r + 4 and so on it gains one, unless it held two before the edge. Ready sampled at an edge counts the credits held after the previous edge, so a credit gained at an edge can first be spent at the next. With a header offered in every cycle and no contention, the link takes one header every two cycles. Two steady flows whose destination keys share a bank, such as every transmit header to one station and every receive header to another, keep this rate on both links. Ready also falls while a link has 8 headers without a decision. A header counts from the edge that accepts it to the edge at which its decision is sampled, and ready sampled at an edge counts the headers held after the previous edge. The transmit link waits while a counter update queue is full. An ``SPOOF_CMD`` access waits for a cycle with no header in the transmit link register. While it waits, ``tx_hdr_ready`` is low, at up to two consecutive edges, and the credits keep counting.
 
 Without contention, a header accepted at edge n has its decision register loaded at edge n + 6, so the receiver samples the decision at edge n + 7. The latency counted between the two sampling edges is therefore 7 cycles, against the specification's limit of 10 cycles without contention. Contention for a bank or for the counter macros can delay a decision, never reorder it.
 
@@ -207,7 +207,7 @@ Visibility. A learn is seen by every destination lookup of a header accepted 16 
 Aging
 ~~~~~
 
-While ``CTRL.age`` is set, the sweep visits one row every ``SWEEP_INTERVAL`` cycles (a value of 0 acts as 1), in a fixed order that reaches every row of every bank once per pass. A pass takes at least ``BANKS`` x 256 x ``SWEEP_INTERVAL`` cycles. In each visited row the sweep decrements the age of every valid dynamic entry and removes an entry whose age reaches 0, counting it in ``AGED_OUT``. An entry learned or refreshed therefore survives at least 6 full passes without a refresh and is removed within 8 passes. A refresh that is pending when the sweep visits the row is written after the sweep's write, so the entry is not lost.
+While ``CTRL.age`` is set, the sweep visits one row every ``SWEEP_INTERVAL`` cycles when the update port is free, and at most one row every 6 cycles, in a fixed order that reaches every row of every bank once per pass. While learns wait, sweep steps and learns take turns on the port. After a core reset the sweep starts at row 0 of bank 0. A pass takes at least ``BANKS`` x 256 times the larger of ``SWEEP_INTERVAL`` and 6 cycles. In each visited row the sweep decrements the age of every valid dynamic entry and removes an entry whose age reaches 0, counting it in ``AGED_OUT``. An entry learned or refreshed therefore survives at least 6 full passes without a refresh and is removed within 8 passes. A refresh that is pending when the sweep visits the row is written after the sweep's write, so the entry is not lost.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -220,15 +220,18 @@ The AHB registers ``TABLE_MAC_LO``, ``TABLE_MAC_HI`` and ``TABLE_ENTRY`` stage a
    * - command
      - code
      - effect
+   * - none
+     - 0
+     - nothing
    * - install
      - 1
-     - writes the staged key with ``TABLE_ENTRY.function`` and ``TABLE_ENTRY.static``, age 7, into the way with the same key, else an empty way, else the dynamic way with the lower age. When both ways hold static entries of other keys nothing is written and ``TABLE_STATUS.refused`` is set.
+     - writes the staged key with ``TABLE_ENTRY.function`` and ``TABLE_ENTRY.static``, age 7, into the way with the same key, else an empty way, else the dynamic way with the lower age. ``TABLE_STATUS.found`` is set when the key was already in the row. When both ways hold static entries of other keys nothing is written and ``TABLE_STATUS.refused`` is set.
    * - delete
      - 2
      - removes the staged key if present, static or not; ``TABLE_STATUS.found`` tells whether it was
    * - read
      - 3
-     - finds the staged key in the bank; ``TABLE_STATUS.found`` and ``TABLE_ENTRY`` give the result. A learn still pending is not shown.
+     - finds the staged key in the bank; ``TABLE_STATUS.found`` and ``TABLE_ENTRY`` give the result. A read that finds nothing sets ``TABLE_ENTRY`` to 0. A learn still pending is not shown.
 
 An install or a delete of key K also cancels a pending learn of K, which is then counted as refused. A header accepted after the command's AHB write has completed sees the command's result.
 
@@ -260,12 +263,12 @@ Each function has four 32-bit counters that wrap. Transmit decisions count again
 
 Transmit floods, receive floods and receive drops are counted once each, in ``TX_FLOOD``, ``RX_FLOOD`` and ``RX_MISS``, not per function.
 
-A write of ``SNAP_FUNCTION`` takes a snapshot of the four counters of one function in one core cycle. The snapshot includes every decision that left the block 8 or more cycles before the address phase of that AHB write, and no decision that left after the write completed. Decisions in between may or may not be included. After reset every counter is 0.
+A write of ``SNAP_FUNCTION`` takes a snapshot of the four counters of one function. The snapshot includes every decision that left the block 8 or more cycles before the address phase of that AHB write, and no decision that left after the write completed. Decisions in between may or may not be included. Each of the snapshot's two words (looped back with to wire, spoof drops with received) counts one prefix of the function's decisions within the window, and both prefixes end at the same core cycle. Reads of ``TX_FLOOD``, ``RX_FLOOD`` and ``RX_MISS`` keep the snapshot's window. A write that clears a counter register acts in one core cycle between its address phase and its completion, and an event counted in that cycle remains. After reset every counter is 0.
 
 Resets
 ------
 
-Core reset (``rst_n`` alone). Let edge k be the last rising edge of ``clk`` before ``rst_n`` falls. Both ready outputs change only on rising edges of ``clk`` and are sampled low at every edge from k + 4 on, so the last header that can be accepted is taken at edge k + 3. No decision is sampled valid at edge k + 4 or later until headers are accepted again after the reset, and a header whose decision had not been sampled by edge k + 3 gets none. When ``rst_n`` rises, the block clears the forwarding table, the anti-spoof table and the counters in about 260 cycles, and the ready outputs rise after that. All control and status registers return to their reset values. While the core is in reset or clearing its tables, every AHB access gets an ERROR response, and so does an access that was waiting for the core when ``rst_n`` fell. An access that the core had already completed may end with OKAY. An AHB access whose address phase comes after the header links' ready outputs have risen is served normally.
+Core reset (``rst_n`` alone). A core reset needs ``rst_n`` low at one or more rising edges of ``clk``. Let edge k be the last rising edge of ``clk`` before ``rst_n`` falls. Both ready outputs change only on rising edges of ``clk`` and are sampled low at every edge from k + 4 on, so the last header that can be accepted is taken at edge k + 3. No decision is sampled valid at edge k + 4 or later until headers are accepted again after the reset, and a header whose decision had not been sampled by edge k + 3 gets none. When ``rst_n`` rises, the block clears the forwarding table, the anti-spoof table and the counters in about 260 cycles, and the ready outputs rise after that. All control and status registers return to their reset values. While the core is in reset or clearing its tables, every AHB access gets an ERROR response, and so does an access that was waiting for the core when ``rst_n`` fell. An access that the core had already completed may end with OKAY. An access whose address phase comes less than 4 ``clk`` cycles and 2 ``hclk`` cycles after ``rst_n`` falls may end with either response. An AHB access whose address phase comes after the header links' ready outputs have risen is served normally.
 
 Fabric reset (``hresetn`` alone). The AHB slave returns to idle with ``hreadyout`` high, and an access in progress is abandoned: if the core had not performed it yet, it never will. Tables, counters, control registers and header traffic are not affected. The first access after ``hresetn`` rises, even in the first cycle, is served normally.
 
@@ -425,7 +428,7 @@ Registers
      - 0
      - snapshot value
 
-An AHB read or write of an anti-spoof entry (``SPOOF_CMD``) takes one slot of the transmit link, so the link can take one header fewer in that period.
+Bits outside the listed fields read 0 and ignore writes. ``SPOOF_CMD`` codes 0 and 3 do nothing.
 
 Where requests meet
 -------------------
@@ -448,7 +451,7 @@ Where requests meet
    * - a learn against a static entry of the same key
      - refused; the static entry is unchanged
    * - a snapshot and counter updates
-     - the window given under Counters; the four values of one snapshot belong to one core cycle
+     - the window given under Counters; each of the snapshot's two words counts one prefix of the function's decisions within the window, and both prefixes end at the same core cycle
    * - an AHB anti-spoof write and transmit headers
      - a header accepted after the write completed is checked against the new entry; a header accepted during it against either entry
    * - an AHB access and a core reset

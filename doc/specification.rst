@@ -216,7 +216,7 @@ After a core reset an init engine writes every row of every bank in parallel, th
 Clock gating and idle power
 ---------------------------
 
-Every pipeline stage, each bank's macros, the return registers and the counter and learn engines sit behind integrated clock gates, whose enables come from the previous stage's valid bit one cycle ahead. The domain's reset and the init engine's busy flag are ORed into every enable, because a gated register would otherwise never see its synchronous reset. The clock tree is built with the gates near its root, so most of the tree is gated. In idle (no headers, the sweep running, AHB quiet) only the synchronizers, the sweep interval counter, the link credit counters and the gate enables toggle. The requirement is idle standard-cell power at most 15% of full load.
+Every pipeline stage, each bank's macros, the return registers and the counter and learn engines sit behind integrated clock gates, whose enables come from the previous stage's valid bit one cycle ahead. The domain's reset and the init engine's busy flag are ORed into every enable, because a gated register would otherwise never see its synchronous reset. Each clock gate is placed at the centre of its registers, so the tree from the root to the gates runs every cycle and each gate's subtree is gated. In idle (no headers, the sweep running, AHB quiet) only the synchronizers, the sweep interval counter, the link credit counters and the gate enables toggle. The requirement is idle standard-cell power at most 15% of full load.
 
 No macro is accessed without a request. A bank's two macros are enabled and clocked only for an access that the request crossbar grants (a lookup, a learn or refresh, a sweep visit or a table command) and for the init after a core reset. The anti-spoof macro is accessed only for the check of a transmit header, an ``SPOOF_CMD`` access and the init, and the counter macros only for counter updates, snapshots and the init. In idle the banks therefore see the sweep alone, one read and one write of one row for each visit, at most one visit every ``SWEEP_INTERVAL`` cycles, and the anti-spoof and counter macros are not accessed at all. The idle limit rests on this as much as on the clock gates: a bank read in every idle cycle would keep the clocks of its request register and its macros running and add the macros' read power.
 

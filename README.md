@@ -47,7 +47,7 @@ Narrow or short of an aim, and why:
 
 ## Hand-off views
 
-`make views` builds the GDS, the final netlist, the SPEF, an SDC for each mode and the LEF abstract and Liberty models at SS and FF, each model in an OpenROAD session of its own corner, in `build/veb/views/` (it runs the flow first when needed). `make abstracts` copies the LEF and the two Liberty models to `views/`, where they are committed from run `full-8`; sign-off's `rebuilt` check holds them equal to the ones just built. What the chip needs to place, clock, feed and time the block is in `doc/integration.rst`, and the macro and pin tables in `doc/floorplan_macros.rst`.
+`make views` builds the GDS, the final netlist, the SPEF, an SDC for each mode and the LEF abstract and Liberty models at SS and FF, each model in an OpenROAD session of its own corner, in `build/veb/views/` (it runs the flow first when needed). `make abstracts` copies the LEF and the two Liberty models to `views/`, where they are committed from run `full-8`; sign-off's `rebuilt` check holds them equal to the ones just built. The Liberty models give each output only its late clock-to-output, so the chip's hold checks must take off how much earlier each output can change, which the Integration notes give for each port group under Early outputs. What the chip needs to place, clock, feed and time the block is in `doc/integration.rst`, and the macro and pin tables in `doc/floorplan_macros.rst`.
 
 ## RTL freeze
 

@@ -263,7 +263,7 @@ Each function has four 32-bit counters that wrap. Transmit decisions count again
 
 Transmit floods, receive floods and receive drops are counted once each, in ``TX_FLOOD``, ``RX_FLOOD`` and ``RX_MISS``, not per function.
 
-A write of ``SNAP_FUNCTION`` takes a snapshot of the four counters of one function. The snapshot includes every decision that left the block 8 or more cycles before the address phase of that AHB write, and no decision that left after the write completed. Decisions in between may or may not be included. Each of the snapshot's two words (looped back with to wire, spoof drops with received) counts one prefix of the function's decisions within the window, and both prefixes end at the same core cycle. Reads of ``TX_FLOOD``, ``RX_FLOOD`` and ``RX_MISS`` keep the snapshot's window. A write that clears a counter register acts in one core cycle between its address phase and its completion, and an event counted in that cycle remains. After reset every counter is 0.
+A write of ``SNAP_FUNCTION`` takes a snapshot of the four counters of one function in one core cycle. The snapshot includes every decision that left the block 8 or more cycles before the address phase of that AHB write, and no decision that left after the write completed. Decisions in between may or may not be included. Each of the snapshot's two words (looped back with to wire, spoof drops with received) counts one prefix of the function's decisions within the window. The two words may end at different decisions. Reads of ``TX_FLOOD``, ``RX_FLOOD`` and ``RX_MISS`` keep the snapshot's window. A write that clears a counter register acts in one core cycle between its address phase and its completion, and an event counted in that cycle remains. After reset every counter is 0.
 
 Resets
 ------
@@ -451,7 +451,7 @@ Where requests meet
    * - a learn against a static entry of the same key
      - refused; the static entry is unchanged
    * - a snapshot and counter updates
-     - the window given under Counters; each of the snapshot's two words counts one prefix of the function's decisions within the window, and both prefixes end at the same core cycle
+     - the window given under Counters; the four values of one snapshot belong to one core cycle. Each of the snapshot's two words (looped back with to wire, spoof drops with received) counts one prefix of the function's decisions within the window, and the two words may end at different decisions.
    * - an AHB anti-spoof write and transmit headers
      - a header accepted after the write completed is checked against the new entry; a header accepted during it against either entry
    * - an AHB access and a core reset

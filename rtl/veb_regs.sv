@@ -128,10 +128,11 @@ module veb_regs
 
   // reset requested by the fabric end
   // This end stays in reset while the synchronized request is high, and the done level tells the
-  // fabric that the reset has been applied.
+  // fabric that the reset has been applied. The synchronizer stays out of the core reset, so
+  // that the fabric's request is answered while the core is in reset too.
   veb_sync u_fabric_reset_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (fabric_reset_req),
     .q   (fabric_reset_seen)
   );

@@ -33,10 +33,10 @@ The plan was reviewed on the requirements and the plan alone, by readers who had
      - A refused learn is counted, stops matching and leaves the buffer.
      - protocol model (pipeline); ``test=learn``: row of two static entries
    * - R5
-     - ``hresetn`` pulses while access A waits in the core. The next access B sees A's late acknowledge and completes with A's data.
+     - ``hresetn`` pulses while access A waits in the core, also when it is low across one ``hclk`` edge only. The next access B sees A's late acknowledge and completes with A's data.
      - high
-     - ``hresetn`` synchronized into ``clk`` resets the core end of the handshake and cancels an unperformed access.
-     - ``test=resets``: fabric reset in mid-access, then an access in the first cycle after
+     - After a fabric reset, and after an access abandoned because ``core_ready`` fell, the slave asks the core end to reset its half of the handshake through a request and acknowledge of its own, and holds new requests until that exchange is over. One register samples ``hresetn``, so the slave is reset whole or not at all.
+     - ``test=fabric_reset``, also with ``+test_mode=1``: 6 resets in mid-access and 120 resets low across one ``hclk`` edge, each followed by a read in the first cycle after the release
    * - R6
      - Counter macro 1 must take a spoof drop and a receive delivery in one cycle, and a snapshot needs both read ports, so counts are lost or the AHB port stalls.
      - high
@@ -85,8 +85,8 @@ The plan was reviewed on the requirements and the plan alone, by readers who had
    * - R15
      - ``hresetn`` is released before ``hclk`` edge 1 and the master starts a transfer at once. The slave's registers, reset through a synchronizer, are still in reset at edge 2 and miss the address phase.
      - high
-     - ``hresetn`` is released synchronously to ``hclk`` and resets the fabric registers directly, so the first address phase is captured.
-     - ``test=resets``: AHB access in the first ``hclk`` cycle after ``hresetn`` rises
+     - ``hresetn`` is released synchronously to ``hclk``. The slave's sample of it starts the slave from idle in the next cycle, and the address phase of that cycle is taken, so the first access is captured.
+     - ``test=fabric_reset``: AHB access in the first ``hclk`` cycle after ``hresetn`` rises
    * - R16
      - All transmit headers go to key X and all receive headers to key Y, different rows of one bank. The two flows use every access of that bank, so the sweep and the source lookups of that bank wait without end.
      - medium

@@ -73,8 +73,11 @@ All runs start from both resets and wait for ready. Each run has a watchdog of a
      - The same run with ``test_mode`` high and ``scan_en`` low from the start.
      - The same checks, with ready low, no header taken and no decision from the second edge after ``rst_n`` falls.
    * - ``fabric_reset``
-     - Six ``hresetn`` pulses during a register write or a table install, 0 to 2 fabric cycles into the data phase, with line-rate traffic on both links.
-     - ``hreadyout`` high during reset; the first access, in the first fabric cycle after release, ends OKAY with its own data; the abandoned access was done or not done, never half; traffic, tables and counters unaffected.
+     - Six ``hresetn`` pulses during a register write or a table install, 0 to 2 fabric cycles into the data phase, with line-rate traffic on both links. Then 120 resets low across exactly one rising edge of ``hclk``, falling 5 to 45% of a cycle after an edge in the data phase of reads of ``CTRL`` and ``SNAP_FUNCTION`` and writes of ``SWEEP_INTERVAL``, each followed by a read of ``TABLE_MAC_HI`` in the first fabric cycle after the release.
+     - ``hreadyout`` high during reset; the first access, in the first fabric cycle after release, ends OKAY with its own data (``TABLE_MAC_HI`` returns its value, not the abandoned access's); the abandoned access was done or not done, never half; traffic, tables and counters unaffected.
+   * - ``fabric_reset`` with ``+test_mode=1``
+     - The same run with ``test_mode`` high and ``scan_en`` low from the start.
+     - The same checks.
    * - ``contention``
      - A function and a wire host exchanging frames at line rate in one bank; transmit destination, transmit source and receive destination in three rows of one bank; flows whose destinations change from header to header over seven rows of one bank, with a source in that bank moving between two functions on every header; two steady flows to two rows of one bank, with a new source offered in that bank and the sweep running; receive misses in the same bank with the sweep at interval 1.
      - Every decision, including requests that wait in the destination queues behind requests for other keys; both links reach 8 headers without a decision, also while transmit ready is held to the credit rule from both sides; the rates are printed, and the two steady flows must run at line rate, at most 2.0 cycles per header on each link, as the interface document promises (the run failed at 2.075 before the row copies); the new source is learned and the sweep reaches the busy bank.
@@ -145,7 +148,9 @@ What is not checked
 - The number of writes of a move merged before its row write is issued is not checked, because the specification states it only for a second learn of the same function.
 - Transmit ready is held to the credit rule from below only in quiet periods, as described above.
 - The rule that a refused learn is never seen is checked for learns refused at their source lookup. A learn that waits in the pending buffer and is refused at its row write is seen by lookups while it waits, as the 16-cycle visibility rule requires, so the two rules of the specification meet there and the testbench accepts either outcome.
-- In test mode the fabric reset is driven only together with the core reset.
+- A fall of ``hresetn`` close to an ``hclk`` edge cannot be shown in RTL simulation, which has no setup window. That only one register samples ``hresetn`` is a property of the RTL and of its crossing entry, not of a run.
+- The ``fabric_reset`` runs still pass with the core end's part of the reset exchange removed (the core end not reset by the fabric's request), because the exchange alone lasts longer than the core takes to drop the acknowledge of an abandoned register access. The case that needs the core end's reset, a table command abandoned after a unit has taken it and finishing after the exchange, is not driven.
+- Verilator 5.046 with ``--timing`` loses the falling edge of ``clk`` when another process's delay ends at the same instant. The bench draws reset edges between 10% and 90% of a cycle after a rising edge, and a draw of exactly 50% makes the port monitor miss one sample. Under ``+verilator+seed+8`` the ``core_reset`` run then fails at cycle 6065 (decision data changed while valid was low), on this RTL and on release 1.2's alike. Sign-off runs the bench with seed 1, under which every run passes.
 - The deeper entries of the counter update queues are not reached. The queue of the spoof-drop and received counters has 15 entries, but the transmit hold at four queued words and the limit of 8 headers without a decision on each link keep it at 5 words in ``counters`` by the bound that every run computes, and the queue of macro 0 at 2 of its 4, so an update that meets the word of another function is checked only in the first entries. The surviving mutants 6, 99 and 110 below explain why the last entries cannot be reached at all.
 - The rule that no macro is accessed without a request (specification, section Clock gating and idle power), on which the idle power limit rests, is not checked by this testbench, and the sign-off mutant score does not see it. It shows only at the macros' pins, and the sign-off design check forbids the bench to reach inside the design (``design: bench/inside``), a monitor bound to the macro models included. The project's own check ``make check-idle-access`` covers it instead: it builds this testbench with a checker bound to the macro models and counts the accesses in the idle windows of the ``aging`` run (Project checks, section Macro accesses in idle). Surviving mutants 24 and 102 break only this rule.
 - A source lookup dropped from its queue returns its pending-buffer reservation, and that return made one cycle late passes all 11 runs. It only adds a skipped source lookup while queue heads expire, and the runs in which that happens allow skips.

@@ -76,6 +76,12 @@ set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# fabric reset into the core
+# With test mode high, hresetn also resets the core end of the handshake directly. It is asserted
+# asynchronously, so it is bounded to one shift period and has no hold relation to clk.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
+
 # request and acknowledge handshake between the clocks
 # The clocks stay asynchronous in shift mode; the handshake is bounded to one shift period in
 # each direction and has no hold relation.

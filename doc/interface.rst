@@ -274,7 +274,7 @@ Fabric reset (``hresetn`` alone). A fabric reset needs ``hresetn`` low at one or
 
 No port takes a transfer while the logic behind it is in reset. Both resets at once act as both alone. At power-up the outputs are undefined until ``rst_n`` has been low at four rising edges of ``clk`` (two in test mode), and from then on they follow the core reset rules above.
 
-Test mode. With ``test_mode`` high and ``scan_en`` low the block works as in functional operation, except that the core reset synchronizer is bypassed: ``rst_n`` then reaches the core logic directly and acts at the next rising edge of ``clk``. A fabric reset acts as in functional operation. With ``rst_n`` low in test mode, both ready outputs fall at the first rising edge of ``clk`` after ``rst_n`` falls, so they are sampled low from the second. With ``scan_en`` high every clock gate is open and the flip-flops form the scan chains.
+Test mode. With ``test_mode`` high and ``scan_en`` low the block works as in functional operation, except that the reset synchronizers are bypassed: ``rst_n`` and ``hresetn`` then reach the core logic directly and act at the next rising edge of ``clk``. With ``rst_n`` low in test mode, both ready outputs fall at the first rising edge of ``clk`` after ``rst_n`` falls, so they are sampled low from the second. With ``scan_en`` high every clock gate is open and the flip-flops form the scan chains.
 
 AHB-Lite slave
 --------------

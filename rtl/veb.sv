@@ -212,6 +212,10 @@ module veb
   logic        core_ready;
   logic        fabric_reset_req;
   logic        fabric_reset_done;
+  logic        fabric_reset_direct;
+
+  // In test mode the fabric reset pin reaches the core end of the handshake without a synchronizer.
+  assign fabric_reset_direct = test_mode & ~hresetn;
 
   // transmit ingress
   veb_tx_ingress #(.BANKS(BANKS)) u_tx_ingress (
@@ -495,6 +499,7 @@ module veb
     .rst                   (rst),
     .fabric_reset_req      (fabric_reset_req),
     .fabric_reset_done     (fabric_reset_done),
+    .fabric_reset_direct   (fabric_reset_direct),
     .scan_en               (scan_en),
     .init_busy             (init_busy),
     .hs_req                (hs_req),

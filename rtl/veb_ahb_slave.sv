@@ -59,13 +59,18 @@ module veb_ahb_slave (
   logic core_reset_seen;
   logic core_reset_start;
   logic core_free;
-  logic abandon;
   logic ack_seen;
   logic ready_seen;
   logic take;
   logic mapped;
   logic acceptable;
   logic request_next;
+  logic raise;
+  logic [11:2] address;
+  logic write;
+  logic [31:0] write_data;
+  logic address_clk;
+  logic request_clk;
   logic capture;
   logic response_error;
   logic data_clk;
@@ -108,26 +113,22 @@ module veb_ahb_slave (
   // A four-phase handshake of its own: the request rises only with the done level seen low, and
   // falls when it is seen high. A new request to the core waits until the whole exchange is over,
   // so an acknowledge of an abandoned access is cleared before any later access can see it.
-  assign abandon = (state == ACKNOWLEDGE) & ~ack_seen & ~ready_seen & ~reset_sample;
+  // The exchange starts again after every fabric reset and whenever the core is seen in reset,
+  // which covers an access abandoned because core_ready fell. The second condition also gives
+  // these registers a known value after power-up when hresetn is released before the core end
+  // has left its unknown state.
   assign core_reset_start = core_reset_owed & ~core_reset_req & ~core_reset_seen;
   assign core_free = ~reset_sample & ~core_reset_owed & ~core_reset_req & ~core_reset_seen;
 
   always_ff @(posedge hclk) begin
-    if (reset_sample) begin
+    if (reset_sample || !ready_seen) begin
       core_reset_owed <= 1'b1;
       core_reset_req <= 1'b0;
-    end else begin
-      if (abandon) begin
-        core_reset_owed <= 1'b1;
-      end else if (core_reset_start) begin
-        core_reset_owed <= 1'b0;
-      end
-
-      if (core_reset_start) begin
-        core_reset_req <= 1'b1;
-      end else if (core_reset_seen) begin
-        core_reset_req <= 1'b0;
-      end
+    end else if (core_reset_start) begin
+      core_reset_owed <= 1'b0;
+      core_reset_req <= 1'b1;
+    end else if (core_reset_seen) begin
+      core_reset_req <= 1'b0;
     end
   end
 
@@ -221,31 +222,60 @@ module veb_ahb_slave (
   assign hreadyout = ready_q | reset_sample;
   assign hresp = error_q & ~reset_sample;
 
-  // address and direction, held while hs_req is high
-  always_ff @(posedge hclk) begin
-    if (take && (from_state == READY || from_state == ERROR_LAST)) begin
-      hs_addr[11:2] <= haddr[11:2];
-      hs_write <= hwrite;
-    end
+  // address phase and write data
+  veb_clock_gate u_address_gate (
+    .clk         (hclk),
+    .enable      (take & ((from_state == READY) | (from_state == ERROR_LAST))),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address <= haddr[11:2];
+    write <= hwrite;
   end
 
-  assign hs_addr[1:0] = 2'b00;
-
-  // write data
   veb_clock_gate u_data_gate (
     .clk         (hclk),
-    .enable      ((state == WRITE_DATA) | reset_sample),
+    .enable      (state == WRITE_DATA),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (reset_sample) begin
-      hs_wdata <= '0;
+    write_data <= hwdata;
+  end
+
+  // held address, direction and data
+  // These change only at the edge that raises hs_req. After a reset the core may still take the
+  // abandoned request for a few cycles, and the next request waits for the core end's reset, so
+  // the core never loads a field that is changing.
+  assign raise = request_next & ~hs_req;
+
+  veb_clock_gate u_request_gate (
+    .clk         (hclk),
+    .enable      (raise),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (from_state == READY || from_state == ERROR_LAST) begin
+      hs_addr[11:2] <= haddr[11:2];
+      hs_write <= hwrite;
     end else begin
+      hs_addr[11:2] <= address;
+      hs_write <= write;
+    end
+
+    if (from_state == WRITE_DATA) begin
       hs_wdata <= hwdata;
+    end else begin
+      hs_wdata <= write_data;
     end
   end
+
+  assign hs_addr[1:0] = 2'b00;
 
   // response from the core
   veb_clock_gate u_response_gate (

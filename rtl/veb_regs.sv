@@ -12,6 +12,7 @@ module veb_regs
   input  logic                clk,
   input  logic                rst,
   input  logic                fabric_reset_req,
+  input  logic                fabric_reset_direct,
   output logic                fabric_reset_done,
   input  logic                scan_en,
   input  logic                init_busy,
@@ -144,15 +145,16 @@ module veb_regs
   // request synchronizer
   veb_sync u_request_sync (
     .clk (clk),
-    .rst (handshake_reset),
+    .rst (rst),
     .d   (hs_req),
     .q   (request_seen)
   );
 
   // handshake
   // The fabric's reset clears this end of the handshake but not the unit requests, so a command
-  // already handed over runs to its done pulse and blocks the next access until then.
-  assign handshake_reset = rst | fabric_reset_seen;
+  // already handed over runs to its done pulse and blocks the next access until then. In test
+  // mode the fabric reset pin also acts here directly.
+  assign handshake_reset = rst | fabric_reset_seen | fabric_reset_direct;
   assign unit_busy = table_req | spoof_req | snap_req;
   assign unit_done = table_done | spoof_done | snap_done;
   assign accept = request_seen & ~command_valid & ~hs_ack & ~unit_busy;

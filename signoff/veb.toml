@@ -156,7 +156,7 @@ reason = "core-out-of-reset level, synchronized into the fabric clock"
 scheme = "qualified"
 from = ["hs_addr", "hs_write", "hs_wdata"]
 modes = ["func"]
-reason = "held from the request edge until the acknowledge returns; the core loads them on the synchronized request"
+reason = "loaded only at the edge that raises the request and held until the next request; the core loads them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -93,6 +93,7 @@ module veb_regs
   localparam int COUNTERS = 9;
 
   logic request_seen;
+  logic request_fresh;
   logic fabric_reset_seen;
   logic handshake_reset;
   logic unit_busy;
@@ -157,7 +158,18 @@ module veb_regs
   assign handshake_reset = rst | fabric_reset_seen | fabric_reset_direct;
   assign unit_busy = table_req | spoof_req | snap_req;
   assign unit_done = table_done | spoof_done | snap_done;
-  assign accept = request_seen & ~command_valid & ~hs_ack & ~unit_busy;
+  assign accept = request_seen & request_fresh & ~command_valid & ~hs_ack & ~unit_busy;
+
+  // A request that a fabric reset abandoned can still be high at the synchronizer when this end
+  // leaves the reset, most of all in test mode, where the direct reset ends with hresetn. We
+  // therefore take a request only after the request has been seen low since the last fabric reset.
+  always_ff @(posedge clk) begin
+    if (fabric_reset_seen || fabric_reset_direct) begin
+      request_fresh <= 1'b0;
+    end else if (rst || !request_seen) begin
+      request_fresh <= 1'b1;
+    end
+  end
 
   // Handshake state, unit requests and the ready flag keep their values while no request is
   // seen, nothing is owed to the fabric, no unit works and no reset is applied.

@@ -151,7 +151,7 @@ What is not checked
 - A fall of ``hresetn`` close to an ``hclk`` edge cannot be shown in RTL simulation, which has no setup window. That only one register samples ``hresetn`` is a property of the RTL and of its crossing entry, not of a run.
 - The ``fabric_reset`` runs still pass with the core end's part of the reset exchange removed (the core end not reset by the fabric's request), because the exchange alone lasts longer than the core takes to drop the acknowledge of an abandoned register access. The case that needs the core end's reset, a table command abandoned after a unit has taken it and finishing after the exchange, is not driven.
 - Verilator 5.046 with ``--timing`` loses the falling edge of ``clk`` when another process's delay ends at the same instant. The bench draws reset edges between 10% and 90% of a cycle after a rising edge, and a draw of exactly 50% makes the port monitor miss one sample. Under ``+verilator+seed+8`` the ``core_reset`` run then fails at cycle 6065 (decision data changed while valid was low), on this RTL and on release 1.2's alike. Sign-off runs the bench with seed 1, under which every run passes.
-- The deeper entries of the counter update queues are not reached. The queue of the spoof-drop and received counters has 15 entries, but the transmit hold at four queued words and the limit of 8 headers without a decision on each link keep it at 5 words in ``counters`` by the bound that every run computes, and the queue of macro 0 at 2 of its 4, so an update that meets the word of another function is checked only in the first entries. The surviving mutants 6, 99 and 110 below explain why the last entries cannot be reached at all.
+- The deeper entries of the counter update queues are not reached. The queue of the spoof-drop and received counters has 15 entries, but the transmit hold at four queued words and the limit of 8 headers without a decision on each link keep it at 5 words in ``counters`` by the bound that every run computes, and the queue of macro 0 at 2 of its 4, so an update that meets the word of another function is checked only in the first entries. The surviving mutants 7, 99 and 110 below explain why the last entries cannot be reached at all.
 - The rule that no macro is accessed without a request (specification, section Clock gating and idle power), on which the idle power limit rests, is not checked by this testbench, and the sign-off mutant score does not see it. It shows only at the macros' pins, and the sign-off design check forbids the bench to reach inside the design (``design: bench/inside``), a monitor bound to the macro models included. The project's own check ``make check-idle-access`` covers it instead: it builds this testbench with a checker bound to the macro models and counts the accesses in the idle windows of the ``aging`` run (Project checks, section Macro accesses in idle). Surviving mutants 24 and 102 break only this rule.
 - A source lookup dropped from its queue returns its pending-buffer reservation, and that return made one cycle late passes all 11 runs. It only adds a skipped source lookup while queue heads expire, and the runs in which that happens allow skips.
 - Header data is not checked for X, because Verilator has two states.
@@ -159,7 +159,7 @@ What is not checked
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-On the frozen RTL, ``make ci-function`` catches 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn in control logic, as many as required in both draws. Mutant 11 (``credit_phase`` leaving the core reset at 1) survived until the interface specification fixed the edges at which a link gains its credits. The credit check now holds ready to those edges, and the ``latency`` run catches the mutant. We looked for a stimulus that shows each remaining survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
+On the current RTL, ``make ci-function`` catches 25 of the 30 mutants drawn over all modules, one fewer than required, and 14 of the 20 drawn in control logic, as many as required. The draw over all modules moved when the fabric reset was mended: the four mutants that it held in the AHB slave, all caught, went with the rewritten lines, and their places went to mutants elsewhere, among them survivor 28, which this bench does not reach (see the table). The miss is listed among the open items of sign-off. Mutant 11 (``credit_phase`` leaving the core reset at 1) survived until the interface specification fixed the edges at which a link gains its credits. The credit check now holds ready to those edges, and the ``latency`` run catches the mutant. We looked for a stimulus that shows each remaining survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
 
 Mutants 24 and 102 break the rule that no macro is accessed without a request. The bench cannot watch the macro pins, because the sign-off design check fails any bench that reaches inside the design, and a ``bind`` does. The project's own check ``make check-idle-access`` binds its checker outside the bench and fails on its bad input, which makes the change of mutant 24 in every bank. The sign-off command does not run that check, so both mutants still count as survivors in its score.
 
@@ -170,7 +170,7 @@ Mutants 24 and 102 break the rule that no macro is accessed without a request. T
    * - mutant
      - change
      - why the ports cannot show it
-   * - 6
+   * - 7
      - In ``veb_counters``, a spoof drop merges into entry 13 of the spoof-drop and received queue whenever that entry holds a word, whatever its function.
      - The change shows only when a spoof drop arrives while 14 words are queued. The queue issues a word every cycle except the one cycle that a snapshot takes, and snapshots come about 20 cycles apart because each is an AHB write. It grows by one word in a cycle only when a spoof drop and a delivery for two new words arrive together, so both links have to decide one header a cycle at the same time. A link can keep that up for about 11 cycles, from its 8 headers without a decision and the few headers its credits let in meanwhile, and the transmit link takes no header once 4 words are queued. Counting bank stalls as free, and with both bursts aligned and a snapshot inside them, the queue holds at most 12 words when the last spoof drop of the burst arrives and 13 at its peak. Between bursts it drains, because each link averages one header every two cycles. The bound that every run computes from its port trace stays at 5 words in ``counters`` and fails the run at 14.
    * - 12
@@ -182,6 +182,9 @@ Mutants 24 and 102 break the rule that no macro is accessed without a request. T
    * - 24
      - In the request crossbar, one bank's request valid is always set.
      - The bank reads row 0 in every cycle that no requester is granted. A return register takes read data only at the edge after a granted access, which the idle reads neither delay nor replace, so only the macro pins and the power change. The specification rules the idle reads out, but the bench may not watch the macro pins (see above), and ``make check-idle-access`` does.
+   * - 28
+     - In the learn engine, bit 1 of the aged-out event queue reads as 0 when the queue shifts, so two dynamic entries of one row that age out in the same sweep step count once in ``AGED_OUT``.
+     - Not a limit of the ports: ``AGED_OUT`` would show it. No run ages two entries of one row out in one sweep step, or none reads ``AGED_OUT`` exactly after one that does (the mutant survives every run; the cause was not traced further). A case with two keys of one row, learned in one cycle and left to age out, with ``AGED_OUT`` read exactly, would catch it; this bench has none.
 
 Survivors of the control draw:
 
@@ -192,7 +195,7 @@ Survivors of the control draw:
    * - mutant
      - change
      - why the ports cannot show it
-   * - 93
+   * - 94
      - In the learn engine's control clock gate, the term of pending entry 3 is inverted.
      - The gate stays open while entry 3 is free, which costs power only. While entry 3 alone is busy after its write is granted, the gate closes and the entry retires only at the next event of the engine. It holds what the bank holds, so lookups that find it see the same entry; a source lookup of its key that merges into it is written again as a new learn would be; and every job that can change the row opens the gate and retires the entry two edges later, before the job's read returns.
    * - 98
@@ -209,4 +212,4 @@ Survivors of the control draw:
      - The registers behind it load what they hold in every idle cycle, so only the power changes.
    * - 110
      - A step bit of entry 13 of the spoof-drop and received queue is stuck at 1.
-     - As for mutant 6, entry 13 holds a word only with 14 words queued.
+     - As for mutant 7, entry 13 holds a word only with 14 words queued.

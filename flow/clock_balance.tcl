@@ -142,7 +142,7 @@ proc balance {groups target {inserted {}}} {
         set names [dict keys $delay_cells]
         set position [lsearch $names [[$driver getMaster] getName]]
         if {$position > 0} {
-          $driver swapMaster [[ord::get_db] findMaster [lindex $names [expr {$position - 1}]]]
+          replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells [lindex $names [expr {$position - 1}]]] 0]
           incr changes
         }
       }

@@ -116,6 +116,7 @@ proc balance {groups target {inserted {}}} {
   for {set round 1} {$round <= 5} {incr round} {
     set changes 0
     set index 0
+    set steps {}
     foreach {handle sinks} $groups mean $means {
       set lack [expr {$target - $mean}]
       set cells [lindex $inserted $index]
@@ -142,12 +143,18 @@ proc balance {groups target {inserted {}}} {
         set names [dict keys $delay_cells]
         set position [lsearch $names [[$driver getMaster] getName]]
         if {$position > 0} {
-          replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells [lindex $names [expr {$position - 1}]]] 0]
+          lappend steps $driver [lindex $names [expr {$position - 1}]]
           incr changes
         }
       }
       lset inserted $index $cells
       incr index
+    }
+
+    # The size steps come after the round's insertions: a cell replaced first leaves parasitics
+    # marked invalid, and the next insert_buffer then stops with EST-0104.
+    foreach {driver size} $steps {
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells $size] 0]
     }
     puts "clock balance: round $round changes $changes cells"
     if {$changes == 0} break

@@ -197,7 +197,26 @@ est::set_parasitics_src placement
 # would leave those nets alone: in full-4 the stage's first version left 24 scan enable pins
 # over the slew limit at FF. The holds are lifted for this repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
+# The clock gates' test enable pins hang on those nets too, and a held gate makes repair_design
+# stop with RSZ-3006 when it buffers in front of one (full-11). The gates are released for this
+# repair alone, which may drive their test enable through a new buffer but must leave the gates
+# themselves as they are.
+set gate_masters {}
+foreach name $clock_cells {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    unset_dont_touch [get_cells $name]
+    lappend gate_masters $name [[$inst getMaster] getName] [$inst getLocation]
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
+foreach {name master location} $gate_masters {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+    error "eco: repair_design changed the clock gate $name"
+  }
+  set_dont_touch [get_cells $name]
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 5
 timing_summary "eco repaired, new nets estimated" $reports/eco_timing.txt

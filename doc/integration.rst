@@ -103,7 +103,9 @@ differences are about half. The reasons:
   arcs, which is most of the inputs' optimism.
 - One clock-to-output table, the late one, for hold as well: the outputs' hold figures are high.
 - Typical-only SRAM views, at both corners and without their 10% derate.
-- ``rst_n``, and ``hresetn`` into ``clk``, are bounded by ``set_max_delay -ignore_clock_latency``,
+- ``rst_n``, and in the SDC of release 1.2, from which these models come, ``hresetn`` into ``clk``,
+  are bounded by ``set_max_delay -ignore_clock_latency`` (the current SDC bounds ``hresetn`` into
+  ``clk`` in shift mode only),
   which a timing model cannot carry: the model's arc already takes off the register's clock latency,
   and the top no longer counts the reference register's, so the core reset figure in brackets reads
   about two clock arrivals high (sign-off: 281.1 ps at SS, 526.2 ps at FF). The AHB-Lite input figure

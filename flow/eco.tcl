@@ -204,7 +204,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set gate_masters {}
 foreach name $clock_cells {
   set inst [[ord::get_db_block] findInst $name]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
     unset_dont_touch [get_cells $name]
     lappend gate_masters $name [[$inst getMaster] getName] [$inst getLocation]
   }

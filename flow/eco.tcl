@@ -202,20 +202,18 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # repair alone, which may drive their test enable through a new buffer but must leave the gates
 # themselves as they are.
 set gate_masters {}
-foreach name $clock_cells {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
-    unset_dont_touch [get_cells $name]
-    lappend gate_masters $name [[$inst getMaster] getName] [$inst getLocation]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend gate_masters $inst [[$inst getMaster] getName] [$inst getLocation]
   }
 }
 repair_design -slew_margin 10 -cap_margin 10
-foreach {name master location} $gate_masters {
-  set inst [[ord::get_db_block] findInst $name]
+foreach {inst master location} $gate_masters {
   if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-    error "eco: repair_design changed the clock gate $name"
+    error "eco: repair_design changed the clock gate [$inst getName]"
   }
-  set_dont_touch [get_cells $name]
+  $inst setDoNotTouch 1
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 5

@@ -44,6 +44,7 @@ global route, repaired              -58.4 / -4,330       -36.7 / -316
 extracted, before the ECO stage     -48.3 / -1,789       -35.1 / -185
 ECO stage, sizing                   -46.1 / -483         +8.9 / 0
 ECO stage, useful skew              -10.0 / -29          (not needed)
+final, extracted                    -14.1 / -78          +8.9 / 0
 ==================================  ===================  ==================
 
 Setup WNS / TNS in ps. The same flow on release 1.2's RTL closes the tree stage at -34.6 ps, so
@@ -53,4 +54,38 @@ the tree stage end in the learn engine (``u_learn.sweep_row`` from ``u_rx_ingres
 clock, which arrives about 78 ps before the launch clock of the worst path (411.8 against
 489.9 ps at SS), and the tree stage's repair stopped at -91.5 ps on them. The ECO stage's useful
 skew put seven delay cells on leaf nets of the job clock and took the stage from -46.1 to -10.0 ps;
-``req_bank[10]`` is left at -10.0 ps, with 32 endpoints below zero.
+``req_bank[10]`` was left at -10.0 ps with 32 endpoints below zero, and after the ECO route
+the extracted final database misses by 14.1 ps (TNS -77.5 ps). Hold closes at +5.1 ps (FF) and
++15.6 ps (SS). The detailed router left 0 violations.
+
+Verdict
+-------
+
+The sign-off command gave SIGNOFF FAIL. 26 checks passed (gatesim 24 of 24, crossings 8 of 8,
+equiv, rtl, lvs, drc, electrical, power and goals 5 of 5 among them), and frozen, antenna and
+levels were not applicable. These failed:
+
+- ``slack``: setup at SS -14.1 ps, ``u_rx_ingress.dst_req_valid`` to ``req_bank[10]``, 20 of
+  15,365 endpoints, TNS -77.5 ps. Hold passes.
+- ``clocks``: four port registers lie up to 48.7 ps from the mean clock arrival at SS
+  (``rx_dec_data[11]`` at 465.3 ps against a mean of 416.6 ps; limit 42 ps), and six clock pins
+  see a slew of 136.9 ps at TT (``u_regs.request_seen``; limit 60 ps) in both modes.
+- ``rebuilt`` and ``record``: the committed abstracts and figures are release 1.2's, and were not
+  replaced, since this layout is not adopted.
+- ``mutants`` (open, in ``signoff/pending``): 25 of 30 in the draw over all modules.
+
+Figures of this layout: standard-cell power 4.92 mW at TT under the workload (clock 1.81,
+sequential 1.63, combinational 1.48; goal 4.95), 44,577 cells, cell area 6,590.2 um2,
+utilization 54.9%, IR drop 1.95%, DRC 0, router violations 0, coverage 99.8% of lines and 99.5%
+of branches. The clock part rose by 0.22 mW against release 1.2, with 1,497 clock network cells
+(1,466) and 363 delay cells (345).
+
+Not done
+--------
+
+The layout is not adopted, so ``views/``, ``runs/signoff.csv`` and the README's table stay
+release 1.2's, and no release run from a fresh clone was made. The next layout of this RTL must
+bring the learn engine's job clock group into line with its launchers at the tree stage, and give
+the six clock pins of the core end's new free-running registers (the synchronizers and the flag
+beside ``u_regs.request_seen``) a buffered clock. The own checks of ``make signoff`` were still
+running when this record was written and are not reported here.

@@ -29,3 +29,4 @@ full-8,d2c0c45 RTL / 55d8036,final,8.9,0,4.0,0,0,39704.5,6521.9,44023,make signo
 full-9,d2c0c45 RTL / a5a723b,final,8.9,0,4.0,0,0,39704.5,6521.9,44023,make signoff THREADS=8 from a fresh clone in one uninterrupted run: the release run of 1.2; every stage database up to 6_final.odb and the final netlist and abstracts byte for byte those of full-8; SIGNOFF PASS (31 passed) with the cell power goal met (4.68 mW); every own check passes
 full-10,d2c0c45 RTL / f852b8d (the flow of a5a723b but for one comment),final,8.9,0,4.0,0,0,39704.5,6521.9,44023,make signoff THREADS=8 from a fresh clone in one uninterrupted run on a replacement machine (158 min): SIGNOFF PASS (31 passed) with the rebuilt abstracts equal to the committed ones and the figures equal to the record; --release on its build: SIGNOFF PASS; every own check passes; cell power 4.68 mW
 trial-vt,full-10 final database / scripts/vt_recovery.tcl (not committed database; 4 threads),final,8.9,0,4.0,-,-,39704.5,-,44023,trial: 4876 of 6783 SLVT cells swapped to LVT where setup at SS keeps 15 ps and register hold at FF 10 ps; sign-off slack/power/electrical only: cell power 4.551 mW (4.680); not adopted (runs/vt-recovery.rst)
+full-11,9e98aba RTL / a9f5c54,final,-14.1,-77.5,5.1,0,0,39704.5,6590.2,44577,"make signoff THREADS=12 in a fresh clone, taken up again after three flow fixes (EST-0104 in the clock balance, the route floor passed with ROUTE_SETUP_FLOOR_PS=-100, RSZ-3006 in the ECO electrical repair): first layout of the fabric reset mend; SIGNOFF FAIL on slack (-14.1 ps, 20 endpoints), clocks (port skew 48.7 ps, clock pin slew 136.9 ps at TT), rebuilt and record (committed files are release 1.2's); mutants open (25 of 30); tree stage -91.7 ps (full-8 -34.6); cell power 4.92 mW; not adopted"

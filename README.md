@@ -6,7 +6,7 @@
 
 **Release 1.2** is commit `a5a723b`: the frozen RTL of `d2c0c45` with the clock tree for power of `55d8036`, as run `full-8` built it with `make signoff` from a fresh clone and an empty build folder (`runs/full-8.rst`, `runs/release-1.2.rst`). It takes 4.68 mW of standard-cell power under the workload, against 5.50 mW in release 1.1 and the goal of 4.95 mW, at the same outline and RTL (`runs/clock-power.rst`). In `full-8` the sign-off command failed only on the two items that compare committed files, the abstracts and the recorded figures, which were still release 1.1's. `a5a723b` commits that run's, and on the same build the sign-off command then gives **SIGNOFF PASS** with `--release` (31 passed; frozen, antenna and levels not applicable), with every own check passing. Run `full-9`, `make signoff` in a fresh clone of `a5a723b` with an empty build folder in one run, rebuilt `full-8` byte for byte and gave **SIGNOFF PASS** (31 passed), again with `--release`, with every own check passing: release 1.2 is **signed off** (`runs/release-1.2.rst`). The previous release, **1.1**, is commit `a0c8396`, run `full-7`, signed off (`runs/release-1.1.rst`). Run `full-10` repeated the release run on a replacement machine: SIGNOFF PASS, again with `--release`. A threshold-voltage trial on its final database (`runs/vt-recovery.rst`, `make vt-trial`, a script that runs at commit `8f47f4f` on `full-10`'s database) gives 4.55 mW at unchanged slack; it is not in the release.
 
-**Main after release 1.2 is not signed off.** It mends a fault of release 1.2: a fabric reset low across a single `hclk` edge could let the next AHB read complete with the abandoned access's data. One register now samples `hresetn`, and the core end of the register handshake is reset through a request and acknowledge of its own before the next access (specification, section Clocks and resets). All 16 bench runs pass, the two `fabric_reset` runs included. Two items are open. The mutant draw over all modules catches 25 of 30, one short of the bar: the rewritten AHB slave moved the draw onto a learn-engine mutant that the testbench does not reach, and the testbench is locked (`signoff/pending`, `doc/verification.rst`). The first layout of the new RTL, run `full-11` (`runs/full-11.rst`), misses setup at SS by 10.0 ps after the ECO stage; the new netlist's clock tree leaves the learn engine's job clock early. A clean `make signoff` therefore stops at the route stage, whose floor of -50 ps the run passed only with `ROUTE_SETUP_FLOOR_PS=-100`. The table below, the abstracts in `views/` and `runs/signoff.csv` are still release 1.2's.
+**Main after release 1.2 is not signed off.** It mends a fault of release 1.2: a fabric reset low across a single `hclk` edge could let the next AHB read complete with the abandoned access's data. One register now samples `hresetn`, and the core end of the register handshake is reset through a request and acknowledge of its own before the next access (specification, section Clocks and resets). All 16 bench runs pass, the two `fabric_reset` runs included. Two items are open. The mutant draw over all modules catches 25 of 30, one short of the bar: the rewritten AHB slave moved the draw onto a learn-engine mutant that the testbench does not reach, and the testbench is locked (`signoff/pending`, `doc/verification.rst`). The first layout of the new RTL, run `full-11` (`runs/full-11.rst`), gives SIGNOFF FAIL: setup at SS misses by 14.1 ps after extraction (20 endpoints), four port registers lie up to 48.7 ps from the mean clock arrival (limit 42 ps), and six clock pins of the core end's new registers see 136.9 ps of slew at TT (limit 60 ps). The new netlist's clock tree leaves the learn engine's job clock early; everything else that sign-off checks passes on it, the power goal included (4.92 mW). A clean `make signoff` therefore stops at the route stage, whose floor of -50 ps the run passed only with `ROUTE_SETUP_FLOOR_PS=-100`. The table below, the abstracts in `views/` and `runs/signoff.csv` are still release 1.2's.
 
 ## Targets and measured results
 

@@ -58,6 +58,12 @@ skew put seven delay cells on leaf nets of the job clock and took the stage from
 the extracted final database misses by 14.1 ps (TNS -77.5 ps). Hold closes at +5.1 ps (FF) and
 +15.6 ps (SS). The detailed router left 0 violations.
 
+.. image:: full-11.png
+   :width: 400
+
+The routed block (``make routed-image RUN=full-11``), cells coloured by unit as in the README's
+picture of release 1.2.
+
 Verdict
 -------
 

@@ -93,5 +93,11 @@ The layout is not adopted, so ``views/``, ``runs/signoff.csv`` and the README's 
 release 1.2's, and no release run from a fresh clone was made. The next layout of this RTL must
 bring the learn engine's job clock group into line with its launchers at the tree stage, and give
 the six clock pins of the core end's new free-running registers (the synchronizers and the flag
-beside ``u_regs.request_seen``) a buffered clock. The own checks of ``make signoff`` were still
-running when this record was written and are not reported here.
+beside ``u_regs.request_seen``) a buffered clock.
+
+Own checks of ``make signoff`` on this layout: ``check-clock`` fails like the sign-off command's
+port skew (port registers beyond the limit at SS), and the others pass: four-state reset
+simulation (0 unknown values), SLVT 15.4% (6,847 of 44,577 cells), utilization 52.71% at the
+floorplan, idle 1.395 mW over load 13.150 mW (10.6%, release 1.2: 9.0%), scan shift through 8
+chains of 6,782 flops, bank round trip worst slack 170.6 ps (bank 0), both abstracts read back,
+no macro access in idle.

@@ -224,6 +224,37 @@ set target [tcl::mathfunc::max {*}$means]
 puts [format "clock balance: %d buffers sized down in %d early groups, target %.1f ps, means from %.1f ps" \
   $resized $sized_groups $target [tcl::mathfunc::min {*}$means]]
 
+# drivers for groups of direct sinks
+# The delay cells of a group that a root-tree net drives directly would drive all its sinks: in
+# full-11 a HB2xp67 drove six registers of the register handshake, whose clock slew at TT was
+# 137 ps against a limit of 60. Such a group gets a buffer of its own first, and its delay cells
+# go ahead of that buffer.
+set drivers 0
+set index 0
+foreach {handle sinks} $groups mean $means {
+  if {[llength $handle] > 1 && $target - $mean > $balance_tolerance} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $handle {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double($dbu) / [llength $handle]}]
+      set y [expr {$y + $pin_y / double($dbu) / [llength $handle]}]
+    }
+    set name clock_balance_driver_$drivers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap iterm $handle {get_pins [pin_name $iterm]}] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set net [[lindex $handle 0] getNet]
+    $net setSigType CLOCK
+    lset groups [expr {2 * $index}] [list [[[$net getFirstOutput] getInst] findITerm A]]
+    incr drivers
+  }
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+set means [lmap {handle sinks} $groups {mean_arrival $sinks}]
+puts "clock balance: $drivers groups of direct sinks given a driver"
+
 # first pass: delay cells ahead of the gates
 set inserted [balance $groups $target]
 estimate_parasitics -placement

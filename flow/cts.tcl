@@ -105,6 +105,89 @@ repair_clock_nets -max_wire_length 50
 detailed_placement
 correlated_placement_estimate
 
+# port registers on a late leaf
+# The builder clusters a gate's registers by position, and a leaf that spans two clusters gets a
+# wire buffer above. In full-11 four registers of the receive decision sat behind such a buffer,
+# 40 ps after the rest of their gate's registers, and the port skew went over its limit. A port
+# register more than 10 ps after the median of its gate's port registers moves to the nearest
+# leaf of the same gate that arrives within 5 ps of that median.
+source [file join [file dirname [info script]] useful_skew.tcl]
+proc subtree_leaves {net} {
+  set leaves [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend leaves [$net getName] $iterm
+      }
+    }
+  }
+  return $leaves
+}
+
+proc clock_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set port_regs [port_registers]
+set moved_registers 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set leaves [subtree_leaves [[$gate findITerm GCLK] getNet]]
+  set port_pins {}
+  dict for {leaf pins} $leaves {
+    foreach iterm $pins {
+      if {[dict exists $port_regs [[$iterm getInst] getName]]} {
+        lappend port_pins $iterm
+      }
+    }
+  }
+  if {[llength $port_pins] < 2 || [dict size $leaves] < 2} continue
+  set times [lsort -real [lmap iterm $port_pins {clock_arrival $iterm}]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  set leaf_means [dict create]
+  dict for {leaf pins} $leaves {
+    set sum 0.0
+    foreach iterm $pins {
+      set sum [expr {$sum + [clock_arrival $iterm]}]
+    }
+    dict set leaf_means $leaf [expr {$sum / [llength $pins]}]
+  }
+  foreach iterm $port_pins {
+    set arrival [clock_arrival $iterm]
+    if {$arrival <= $median + 10.0} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set own [[$iterm getNet] getName]
+    set nearest ""
+    set best 1e30
+    dict for {leaf mean} $leaf_means {
+      if {$leaf eq $own || $mean > $median + 5.0} continue
+      set net [$block findNet $leaf]
+      lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $net
+      }
+    }
+    if {$nearest eq ""} continue
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved_registers
+    puts [format "cts: %s (%.1f ps, median %.1f ps) moved to %s" [[$iterm getInst] getName] $arrival \
+      $median [$nearest getName]]
+  }
+}
+puts "cts: $moved_registers late port registers moved to another leaf"
+
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # constraints with the tree
@@ -121,6 +204,27 @@ timing_summary "cts before repair" $reports/cts_timing.txt
 # clock group still put hold buffers on 4,880 scan inputs.
 set clock_cells [hold_clock_network]
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+timing_summary "cts repaired" $reports/cts_timing.txt
+
+# useful skew, then a second repair
+# In full-11 this stage's repair stopped at -91.7 ps on paths into the learn engine's job clock
+# registers, captured at SS some 78 ps before their launch clock under the OCV derates. Those
+# registers, and any other that misses, get a later clock where their own paths have room,
+# before global routing, so that the route stage's repair works on the rest. Hold may drop to
+# -20 ps at FF here, since the repair that follows pads it.
+set tree_skew_cells {
+  BUFx2_ASAP7_75t_L 22
+  HB1xp67_ASAP7_75t_L 38
+  HB2xp67_ASAP7_75t_L 50
+  HB3xp67_ASAP7_75t_L 68
+  HB4xp67_ASAP7_75t_L 81
+}
+set skew_inserted [useful_skew tree_skew $tree_skew_cells 10.0 -20.0]
+lappend clock_cells {*}$skew_inserted
+timing_summary "cts useful skew, [llength $skew_inserted] delay cells" $reports/cts_timing.txt
+if {[llength $skew_inserted]} {
+  repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+}
 release_clock_network $clock_cells
 detailed_placement
 check_placement -verbose

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] eco_report.tcl]
+source [file join [file dirname [info script]] useful_skew.tcl]
 
 set start_time [clock seconds]
 read_db $::env(ROUTE_DB)
@@ -70,114 +71,19 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # useful skew
-# Where sizing leaves setup misses, the missed registers get their clock later through a delay
-# cell on their leaf net, when every path that they launch has room for it and their hold at FF
-# stays met. Registers within the margin of a miss go with them: on full-4's database one at
-# +0.1 ps was left out and missed by 0.8 ps once routed. In full-4b the six endpoints left after sizing were receive control registers whose
-# own paths had 224 ps or more to spare, with their clock 46 ps behind the launch's under the 5%
-# OCV. Their gate's whole group could not move, since other registers in it launch paths with
-# 15 ps to spare. The delays at SS of each cell come from the balancing step of the tree.
+# Where sizing leaves setup misses, the missed registers get a later clock through a delay cell
+# on their leaf net (useful_skew.tcl), with hold at FF kept at the margin. Registers within the
+# margin of a miss go with them: on full-4's database one at +0.1 ps was left out and missed by
+# 0.8 ps once routed. The delays at SS of each cell come from the balancing step of the tree.
 set skew_cells {
   BUFx2_ASAP7_75t_L 22
   HB1xp67_ASAP7_75t_L 38
   HB2xp67_ASAP7_75t_L 50
 }
 set skew_margin 5.0
-
-proc worst_slack_ps {args} {
-  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
-    return 1e6
-  }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
-}
-
-# missed registers by leaf net
-set misses {}
-foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max $skew_margin] {
-  lappend misses [sta::get_full_name [$end pin]] [sta::sta_to_db_inst [[$end pin] instance]] \
-    [sta::time_sta_ui [$end slack]]
-}
-set leaves [dict create]
-foreach {pin inst slack} $misses {
-  set clock_pin NULL
-  if {$inst ne "NULL"} {
-    set clock_pin [$inst findITerm CLK]
-  }
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    puts [format "eco: useful skew: %s (%.1f ps) is no register input" $pin $slack]
-    continue
-  }
-  dict lappend leaves [[$clock_pin getNet] getName] $inst $slack
-}
-
-set skew_buffers 0
-set dbu [$block getDbUnitsPerMicron]
-dict for {leaf registers} $leaves {
-  set candidates {}
-  foreach {inst slack} $registers {
-    set name [$inst getName]
-    set launch [worst_slack_ps -path_delay max -scenes slow -from [get_pins $name/CLK]]
-    set hold [worst_slack_ps -path_delay min -scenes fast -to [get_pins $name/D]]
-    lappend candidates [list $inst $slack $launch $hold]
-  }
-
-  # The smallest cell that leaves the best worst slack on the leaf, up to the margin. A register whose
-  # own paths or hold lack room for a cell stays on the leaf with it. At FF a delay cell gives
-  # about half its delay at SS. In full-5 the largest cell with any register that had room won,
-  # and the worst register, which had room only for the smallest, was left behind.
-  # Hold room counts at the data input alone. The scan input is fed straight from the previous
-  # register of its chain, with almost a whole cycle of setup to spare, so the hold repair below
-  # pads it. In full-5c that scan input, at 14.6 ps of hold, kept the last missed register
-  # (dst_waiting[2], -14.3 ps) off the delay cell.
-  set choice ""
-  set best -1e6
-  dict for {cell delay} $skew_cells {
-    set moved {}
-    set result 1e6
-    foreach candidate $candidates {
-      lassign $candidate inst slack launch hold
-      if {$launch - $delay >= $skew_margin && $hold - $delay / 2.0 >= $skew_margin} {
-        lappend moved $candidate
-        set slack [expr {$slack + $delay}]
-      }
-      set result [expr {min($result, $slack)}]
-    }
-    set result [expr {min($result, $skew_margin)}]
-    if {[llength $moved] && $result > $best + 0.5} {
-      set choice $cell
-      set choice_moved $moved
-      set best $result
-    }
-  }
-  set worst [tcl::mathfunc::min {*}[lmap candidate $candidates {lindex $candidate 1}]]
-  set summary [format "eco: useful skew on %s: %d registers, worst capture %.1f ps" \
-    $leaf [llength $candidates] $worst]
-  if {$choice eq ""} {
-    puts "$summary; no register has room, left as it is"
-    continue
-  }
-
-  set pins {}
-  set x 0.0
-  set y 0.0
-  foreach candidate $choice_moved {
-    set inst [lindex $candidate 0]
-    lappend pins [get_pins [$inst getName]/CLK]
-    lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / double($dbu) / [llength $choice_moved]}]
-    set y [expr {$y + $pin_y / double($dbu) / [llength $choice_moved]}]
-  }
-  set name useful_skew_$skew_buffers
-  insert_buffer -buffer_cell $choice -load_pins $pins -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_net
-  [[[lindex $choice_moved 0 0] findITerm CLK] getNet] setSigType CLOCK
-  set_dont_touch [get_cells $name]
-  lappend clock_cells $name
-  incr skew_buffers
-  puts "$summary; $choice inserted for [llength $choice_moved] of them"
-}
+set skew_inserted [useful_skew useful_skew $skew_cells $skew_margin $skew_margin]
+lappend clock_cells {*}$skew_inserted
+set skew_buffers [llength $skew_inserted]
 timing_summary "eco useful skew, $skew_buffers delay cells" $reports/eco_timing.txt
 
 # The delay cells move slack from the captures to the paths that the moved registers launch, so

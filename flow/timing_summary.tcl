@@ -24,7 +24,8 @@ proc tree_summary {stage file} {
   set hold_buffers 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[string match clock_balance_* $name] || [string match useful_skew_* $name]} {
+    if {[string match clock_balance_* $name] || [string match useful_skew_* $name]
+        || [string match tree_skew_* $name]} {
       incr delay_cells
     } elseif {[regexp {^hold[0-9]+$} $name]} {
       incr hold_buffers

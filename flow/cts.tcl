@@ -208,10 +208,11 @@ timing_summary "cts repaired" $reports/cts_timing.txt
 
 # useful skew, then a second repair
 # In full-11 this stage's repair stopped at -91.7 ps on paths into the learn engine's job clock
-# registers, captured at SS some 78 ps before their launch clock under the OCV derates. Those
-# registers, and any other that misses, get a later clock where their own paths have room,
-# before global routing, so that the route stage's repair works on the rest. Hold may drop to
-# -20 ps at FF here, since the repair that follows pads it.
+# registers, captured at SS some 78 ps before their launch clock under the OCV derates. Leaves
+# with a register that misses by more than 30 ps get a later clock where their own paths have
+# room, before global routing, so that the route stage's repair works on the rest. Hold may
+# drop to -20 ps at FF here, since the repair that follows pads it. Taking every leaf within
+# 10 ps of a miss put 99 delay cells on the tree in a trial of this stage.
 set tree_skew_cells {
   BUFx2_ASAP7_75t_L 22
   HB1xp67_ASAP7_75t_L 38
@@ -219,7 +220,7 @@ set tree_skew_cells {
   HB3xp67_ASAP7_75t_L 68
   HB4xp67_ASAP7_75t_L 81
 }
-set skew_inserted [useful_skew tree_skew $tree_skew_cells 10.0 -20.0]
+set skew_inserted [useful_skew tree_skew $tree_skew_cells 10.0 -20.0 -30.0]
 lappend clock_cells {*}$skew_inserted
 timing_summary "cts useful skew, [llength $skew_inserted] delay cells" $reports/cts_timing.txt
 if {[llength $skew_inserted]} {

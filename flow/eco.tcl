@@ -81,7 +81,7 @@ set skew_cells {
   HB2xp67_ASAP7_75t_L 50
 }
 set skew_margin 5.0
-set skew_inserted [useful_skew useful_skew $skew_cells $skew_margin $skew_margin]
+set skew_inserted [useful_skew useful_skew $skew_cells $skew_margin $skew_margin $skew_margin]
 lappend clock_cells {*}$skew_inserted
 set skew_buffers [llength $skew_inserted]
 timing_summary "eco useful skew, $skew_buffers delay cells" $reports/eco_timing.txt

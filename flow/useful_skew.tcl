@@ -54,7 +54,8 @@ proc port_registers {} {
 }
 
 # Returns the names of the delay cells inserted. cells is a dict of delay cell and its delay at SS.
-proc useful_skew {prefix cells margin hold_floor} {
+# Only leaves whose worst register misses by more than -threshold are taken.
+proc useful_skew {prefix cells margin hold_floor threshold} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ports [port_registers]
@@ -66,7 +67,7 @@ proc useful_skew {prefix cells margin hold_floor} {
     set inst [sta::sta_to_db_inst [[$end pin] instance]]
     set slack [sta::time_sta_ui [$end slack]]
     set clock_pin NULL
-    if {$inst ne "NULL"} {
+    if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       set clock_pin [$inst findITerm CLK]
     }
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -82,6 +83,7 @@ proc useful_skew {prefix cells margin hold_floor} {
 
   set inserted {}
   dict for {leaf registers} $leaves {
+    if {[tcl::mathfunc::min {*}[lmap {inst slack} $registers {set slack}]] >= $threshold} continue
     set candidates {}
     foreach {inst slack} $registers {
       set name [$inst getName]
@@ -134,12 +136,15 @@ proc useful_skew {prefix cells margin hold_floor} {
       set x [expr {$x + $pin_x / double($dbu) / [llength $choice_moved]}]
       set y [expr {$y + $pin_y / double($dbu) / [llength $choice_moved]}]
     }
+    # insert_buffer appends a number to the names it is given: the cell is found from its net.
     set name ${prefix}_[llength $inserted]
     insert_buffer -buffer_cell $choice -load_pins $pins -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
-    [[[lindex $choice_moved 0 0] findITerm CLK] getNet] setSigType CLOCK
-    set_dont_touch [get_cells $name]
-    lappend inserted $name
+    set net [[[lindex $choice_moved 0 0] findITerm CLK] getNet]
+    $net setSigType CLOCK
+    set cell [[[$net getFirstOutput] getInst] getName]
+    set_dont_touch [get_cells $cell]
+    lappend inserted $cell
     puts "$summary; $choice inserted for [llength $choice_moved] of them"
   }
   return $inserted

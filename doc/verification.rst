@@ -1,7 +1,7 @@
 Verification of the bridge lookup block
 =======================================
 
-The block is checked at its ports by one self-checking testbench, ``veb_tb`` (``tb/veb_tb.sv``), against a reference model written from the interface specification before the RTL (``model/ref/veb_ref_pkg.sv``). The testbench instantiates ``veb`` once as ``dut`` with its default parameters, drives both header links, the AHB-Lite port and both resets, and never looks inside the design. Every run ends with ``BENCH PASS`` or stops at the first mismatch with a ``BENCH FAIL`` line that gives the header, the edge and what was expected.
+The block is checked at its ports by one self-checking testbench, ``veb_tb`` (``tb/veb_tb.sv``), against a reference model written from the interface specification before the RTL (``model/ref/veb_ref_pkg.sv``). The testbench instantiates ``veb`` once as ``dut`` with its default parameters, drives both header links, the AHB-Lite port and both resets, and never looks inside the design. Every run ends with ``BENCH PASS`` or stops at the first mismatch with a ``BENCH FAIL`` line that gives the header, the edge and what was expected. A second, short testbench, ``veb_aging_pair_tb`` (``tests/veb_aging_pair_tb.sv``), is written from the same specification without the model. It checks one aging case over AHB alone and runs in the sign-off coverage and mutant checks as an extra bench.
 
 Testbench and model
 -------------------
@@ -81,6 +81,9 @@ All runs start from both resets and wait for ready. Each run has a watchdog of a
    * - ``contention``
      - A function and a wire host exchanging frames at line rate in one bank; transmit destination, transmit source and receive destination in three rows of one bank; flows whose destinations change from header to header over seven rows of one bank, with a source in that bank moving between two functions on every header; two steady flows to two rows of one bank, with a new source offered in that bank and the sweep running; receive misses in the same bank with the sweep at interval 1.
      - Every decision, including requests that wait in the destination queues behind requests for other keys; both links reach 8 headers without a decision, also while transmit ready is held to the credit rule from both sides; the rates are printed, and the two steady flows must run at line rate, at most 2.0 cycles per header on each link, as the interface document promises (the run failed at 2.075 before the row copies); the new source is learned and the sweep reaches the busy bank.
+   * - ``veb_aging_pair_tb`` with ``+seed=1``
+     - No header traffic. Two keys that the hash of the interface specification places in one row of one bank, found from the fold in the testbench and printed with their bank and row. Both are first installed static, so that a third key of the row is refused, and deleted again. With the sweep off they are then installed dynamic, beside a static entry in another bank, and ``SWEEP_INTERVAL`` is set to 6 before the sweep is turned on. After the pair's third visit a dynamic entry is installed in the next row. The pair's age is read every 128 cycles, and after each visit the testbench waits until shortly before the earliest next one.
+     - Both at age 7 when the sweep starts, and at the same age after each visit of their row, with visits at least ``BANKS`` x 256 x 6 cycles apart; both removed in the seventh visit; ``AGED_OUT`` exactly 0 after reset and after the sixth visit, and exactly 2 after the seventh; the later dynamic entry still present at age 2 or more and the static entry at age 7; a table read that finds nothing gives ``TABLE_ENTRY`` 0.
 
 Design review findings
 ----------------------
@@ -159,7 +162,7 @@ What is not checked
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-On the current RTL, ``make ci-function`` catches 25 of the 30 mutants drawn over all modules, one fewer than required, and 14 of the 20 drawn in control logic, as many as required. The draw over all modules moved when the fabric reset was mended: the four mutants that it held in the AHB slave, all caught, went with the rewritten lines, and their places went to mutants elsewhere, among them survivor 28, which this bench does not reach (see the table). The miss is listed among the open items of sign-off. Mutant 11 (``credit_phase`` leaving the core reset at 1) survived until the interface specification fixed the edges at which a link gains its credits. The credit check now holds ready to those edges, and the ``latency`` run catches the mutant. We looked for a stimulus that shows each remaining survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
+On the current RTL, ``make ci-function`` catches 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn in control logic, as many as required in both draws. The draw over all modules moved when the fabric reset was mended: the four mutants that it held in the AHB slave, all caught, went with the rewritten lines, and their places went to mutants elsewhere, among them mutant 28, which ``veb_tb`` does not reach and ``veb_aging_pair_tb`` catches (see the table). An extra bench does not count at a release, where ``veb_tb`` alone binds and catches 25 of the 30. Mutant 11 (``credit_phase`` leaving the core reset at 1) survived until the interface specification fixed the edges at which a link gains its credits. The credit check now holds ready to those edges, and the ``latency`` run catches the mutant. We looked for a stimulus that shows each remaining survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
 
 Mutants 24 and 102 break the rule that no macro is accessed without a request. The bench cannot watch the macro pins, because the sign-off design check fails any bench that reaches inside the design, and a ``bind`` does. The project's own check ``make check-idle-access`` binds its checker outside the bench and fails on its bad input, which makes the change of mutant 24 in every bank. The sign-off command does not run that check, so both mutants still count as survivors in its score.
 
@@ -184,7 +187,7 @@ Mutants 24 and 102 break the rule that no macro is accessed without a request. T
      - The bank reads row 0 in every cycle that no requester is granted. A return register takes read data only at the edge after a granted access, which the idle reads neither delay nor replace, so only the macro pins and the power change. The specification rules the idle reads out, but the bench may not watch the macro pins (see above), and ``make check-idle-access`` does.
    * - 28
      - In the learn engine, bit 1 of the aged-out event queue reads as 0 when the queue shifts, so two dynamic entries of one row that age out in the same sweep step count once in ``AGED_OUT``.
-     - Not a limit of the ports: ``AGED_OUT`` would show it. No run ages two entries of one row out in one sweep step, or none reads ``AGED_OUT`` exactly after one that does (the mutant survives every run; the cause was not traced further). A case with two keys of one row, learned in one cycle and left to age out, with ``AGED_OUT`` read exactly, would catch it; this bench has none.
+     - Caught by ``veb_aging_pair_tb``, in which ``AGED_OUT`` reads 1 instead of 2 after the pair's last visit. No run of ``veb_tb`` ages two entries of one row out in one sweep step and then reads ``AGED_OUT`` exactly, so that bench alone still misses it.
 
 Survivors of the control draw:
 

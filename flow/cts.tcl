@@ -109,8 +109,10 @@ correlated_placement_estimate
 # The builder clusters a gate's registers by position, and a leaf that spans two clusters gets a
 # wire buffer above. In full-11 four registers of the receive decision sat behind such a buffer,
 # 40 ps after the rest of their gate's registers, and the port skew went over its limit. A port
-# register more than 10 ps after the median of its gate's port registers moves to the nearest
-# leaf of the same gate that arrives within 5 ps of that median.
+# register more than 5 ps after the median of its gate's port registers moves to the nearest
+# leaf of the same gate that arrives within 3 ps of that median. This estimate puts less delay
+# on such a buffer than extraction does: the four registers read 10 to 30 ps late here and 40 to
+# 50 ps after extraction. A buffer left without loads is removed.
 source [file join [file dirname [info script]] useful_skew.tcl]
 proc subtree_leaves {net} {
   set leaves [dict create]
@@ -163,13 +165,13 @@ foreach gate [$block getInsts] {
   }
   foreach iterm $port_pins {
     set arrival [clock_arrival $iterm]
-    if {$arrival <= $median + 10.0} continue
+    if {$arrival <= $median + 5.0} continue
     lassign [[$iterm getInst] getLocation] x y
     set own [[$iterm getNet] getName]
     set nearest ""
     set best 1e30
     dict for {leaf mean} $leaf_means {
-      if {$leaf eq $own || $mean > $median + 5.0} continue
+      if {$leaf eq $own || $mean > $median + 3.0} continue
       set net [$block findNet $leaf]
       lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -179,11 +181,20 @@ foreach gate [$block getInsts] {
       }
     }
     if {$nearest eq ""} continue
+    set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $nearest
     incr moved_registers
     puts [format "cts: %s (%.1f ps, median %.1f ps) moved to %s" [[$iterm getInst] getName] $arrival \
       $median [$nearest getName]]
+    set loads [lsearch -all -inline -not [lmap other [$old_net getITerms] {$other isOutputSignal}] 1]
+    if {[llength $loads] == 0} {
+      set buffer [[$old_net getFirstOutput] getInst]
+      puts "cts: [$buffer getName] drives nothing now, removed"
+      dict unset leaf_means [$old_net getName]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+    }
   }
 }
 puts "cts: $moved_registers late port registers moved to another leaf"

@@ -2,8 +2,7 @@
 #
 # Each register that misses setup at SS, or lies within the margin of a miss, may get its clock
 # later through a delay cell on its leaf net. A register moves only when every path that it
-# launches keeps the margin after the delay and its data input keeps hold_floor at FF, where a
-# delay cell gives about half its delay at SS. Port registers never move, since the port
+# launches keeps the margin after the delay and its data input keeps hold_floor at SS and FF. Port registers never move, since the port
 # budgets count from their mean clock arrival and the limit on their skew is 42 ps.
 
 proc worst_slack_ps {args} {
@@ -81,6 +80,13 @@ proc useful_skew {prefix cells margin hold_floor threshold} {
     dict lappend leaves [[$clock_pin getNet] getName] $inst $slack
   }
 
+  # Every moved group of registers hangs on a BUFx4 of its own, with the delay cell, if any,
+  # ahead of it. The hold buffers are weak drivers: in a trial of the tree stage a HB4xp67 that
+  # drove 15 registers gave their clock pins a slew of 194 ps at SS.
+  set driver_cell BUFx4_ASAP7_75t_L
+  set driver_delay 20.0
+  set options [dict create none 0.0 {*}$cells]
+
   set inserted {}
   dict for {leaf registers} $leaves {
     if {[tcl::mathfunc::min {*}[lmap {inst slack} $registers {set slack}]] >= $threshold} continue
@@ -88,24 +94,27 @@ proc useful_skew {prefix cells margin hold_floor threshold} {
     foreach {inst slack} $registers {
       set name [$inst getName]
       set launch [worst_slack_ps -path_delay max -scenes slow -from [get_pins $name/CLK]]
-      set hold [worst_slack_ps -path_delay min -scenes fast -to [get_pins $name/D]]
-      lappend candidates [list $inst $slack $launch $hold]
+      set hold_fast [worst_slack_ps -path_delay min -scenes fast -to [get_pins $name/D]]
+      set hold_slow [worst_slack_ps -path_delay min -scenes slow -to [get_pins $name/D]]
+      lappend candidates [list $inst $slack $launch $hold_fast $hold_slow]
     }
 
-    # The smallest cell that leaves the best worst slack on the leaf, up to the margin. A
-    # register whose own paths or hold lack room for a cell stays on the leaf with it. In full-5
-    # the largest cell with any register that had room won, and the worst register, which had
-    # room only for the smallest, was left behind. Hold room counts at the data input alone: the
-    # scan input is fed straight from the previous register of its chain, with almost a whole
-    # cycle of setup to spare, so hold repair pads it.
+    # The smallest delay that leaves the best worst slack on the leaf, up to the margin. A
+    # register whose own paths or hold lack room for it stays on the leaf. In full-5 the largest
+    # cell with any register that had room won, and the worst register, which had room only for
+    # the smallest, was left behind. At FF a delay cell gives about half its delay at SS. Hold
+    # room counts at the data input alone: the scan input is fed straight from the previous
+    # register of its chain, with almost a whole cycle of setup to spare, so hold repair pads it.
     set choice ""
     set best -1e6
-    dict for {cell delay} $cells {
+    dict for {cell delay} $options {
+      set delay [expr {$delay + $driver_delay}]
       set moved {}
       set result 1e6
       foreach candidate $candidates {
-        lassign $candidate inst slack launch hold
-        if {$launch - $delay >= $margin && $hold - $delay / 2.0 >= $hold_floor} {
+        lassign $candidate inst slack launch hold_fast hold_slow
+        if {$launch - $delay >= $margin && $hold_fast - $delay / 2.0 >= $hold_floor
+            && $hold_slow - $delay >= $hold_floor} {
           lappend moved $candidate
           set slack [expr {$slack + $delay}]
         }
@@ -136,16 +145,27 @@ proc useful_skew {prefix cells margin hold_floor threshold} {
       set x [expr {$x + $pin_x / double($dbu) / [llength $choice_moved]}]
       set y [expr {$y + $pin_y / double($dbu) / [llength $choice_moved]}]
     }
-    # insert_buffer appends a number to the names it is given: the cell is found from its net.
+
+    # insert_buffer appends a number to the names it is given: each cell is found from its net.
     set name ${prefix}_[llength $inserted]
-    insert_buffer -buffer_cell $choice -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell $driver_cell -load_pins $pins -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
     set net [[[lindex $choice_moved 0 0] findITerm CLK] getNet]
     $net setSigType CLOCK
-    set cell [[[$net getFirstOutput] getInst] getName]
-    set_dont_touch [get_cells $cell]
-    lappend inserted $cell
-    puts "$summary; $choice inserted for [llength $choice_moved] of them"
+    set driver [[$net getFirstOutput] getInst]
+    set_dont_touch [get_cells [$driver getName]]
+    lappend inserted [$driver getName]
+    if {$choice ne "none"} {
+      set name ${prefix}_[llength $inserted]
+      insert_buffer -buffer_cell $choice -load_pins [get_pins [$driver getName]/A] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      set net [[$driver findITerm A] getNet]
+      $net setSigType CLOCK
+      set cell [[$net getFirstOutput] getInst]
+      set_dont_touch [get_cells [$cell getName]]
+      lappend inserted [$cell getName]
+    }
+    puts "$summary; $choice ahead of a $driver_cell for [llength $choice_moved] of them"
   }
   return $inserted
 }

@@ -153,18 +153,19 @@ proc useful_skew {prefix cells margin hold_floor threshold} {
     set net [[[lindex $choice_moved 0 0] findITerm CLK] getNet]
     $net setSigType CLOCK
     set driver [[$net getFirstOutput] getInst]
-    set_dont_touch [get_cells [$driver getName]]
-    lappend inserted [$driver getName]
+    set new_cells [list [$driver getName]]
     if {$choice ne "none"} {
-      set name ${prefix}_[llength $inserted]
       insert_buffer -buffer_cell $choice -load_pins [get_pins [$driver getName]/A] -location [list $x $y] \
-        -buffer_name $name -net_name ${name}_net
+        -buffer_name ${name}_delay -net_name ${name}_delay_net
       set net [[$driver findITerm A] getNet]
       $net setSigType CLOCK
-      set cell [[$net getFirstOutput] getInst]
-      set_dont_touch [get_cells [$cell getName]]
-      lappend inserted [$cell getName]
+      lappend new_cells [[[$net getFirstOutput] getInst] getName]
     }
+    # held only now: insert_buffer refuses the pins of a held cell (RSZ-3017)
+    foreach cell $new_cells {
+      set_dont_touch [get_cells $cell]
+    }
+    lappend inserted {*}$new_cells
     puts "$summary; $choice ahead of a $driver_cell for [llength $choice_moved] of them"
   }
   return $inserted

@@ -167,11 +167,21 @@ cell below a gate costs about a tenth of one on the ungated tree. The builder ad
 loads. On release 1.1's placement its 617 dummy loads, with the wire they added, cost 0.24 mW of
 the 2.47 mW that the clock took at TT under the workload.
 
+The builder clusters a gate's registers by position, and a leaf that spans two clusters gets a
+wire buffer from ``repair_clock_nets``. Port registers behind such a buffer arrive late against
+the rest of the port registers, from whose mean the port budgets count. In run ``full-11`` four
+registers of the receive decision sat 40 to 50 ps after the others of their gate once extracted.
+Before balancing, every port register that arrives more than 5 ps after the median of its gate's
+port registers therefore moves to the nearest leaf of the same gate that arrives within 3 ps of
+that median, and a buffer left without loads is removed.
+
 The tree builder's own balancing of the gated subtrees is off, because it pads them with chains
 of large buffers from estimates made before the tree is finished. Instead, once the tree and the
 memory clock pins are in place, a balancing step measures each gate's group (the flops and macro
 clock pins below it) at the slow corner and brings the early groups up to the latest one in three
-steps.
+steps. A group of registers that a net of the ungated tree drives directly first gets a BUFx4 of
+its own, so that the delay cells ahead of it drive one pin. In run ``full-11`` a hold buffer drove
+six such registers of the register handshake, and their clock slew at TT was 137 ps.
 
 1. Every gated group that arrives 30 ps or more early has its subtree buffers sized down, from
    the leaves up, each to the smallest buffer whose output slew stays within 45 ps. The builder
@@ -211,15 +221,24 @@ inside a group, the correlated estimate widened the spread before balancing (263
 243 to 413 ps), and the latest groups, which set the target, were not made faster. The tree stage
 needs 345 delay cells where release 1.1 needed 264, but 63 of its chains sit behind their gates.
 
-The ECO stage on the routed block adds the only exception. Where sizing on the extracted
-parasitics leaves a register short of setup, or within 5 ps of it, the register's clock pin is
-moved from its leaf net to a small buffer (BUFx2, about 22 ps at the slow corner) on that net,
-provided the paths that the register launches keep 5 ps after the delay and the hold at its data
-input at the fast corner keeps 5 ps after half of it. The scan input is left to the hold repair
-that follows, since a scan connection has almost a whole cycle of setup to spare. The worst paths
-end in small control groups of the two ingress units, whose own outgoing paths have 200 ps or
-more to spare, so a few such cells close what sizing cannot. In run ``full-8`` sizing alone took
-setup from -35.1 ps to +7.9 ps, and the stage added no such cell.
+Useful skew is the one exception to balanced groups. One procedure (``flow/useful_skew.tcl``)
+applies it at two stages. A register that misses setup at SS, or lies within the margin of a
+miss, moves from its leaf net to a BUFx4 of its own on that net, with a delay cell ahead of the
+BUFx4 where more delay helps. The hold buffers alone are too weak to drive a leaf: in a trial of
+the tree stage a HB4xp67 gave 15 registers a clock slew of 194 ps at SS. A register moves only
+when the paths that it launches keep the margin after the delay and the hold at its data input
+keeps a floor at both corners, where a delay cell gives about half its delay at FF. Port
+registers never move. The scan input is left to the hold repair that follows, since a scan
+connection has almost a whole cycle of setup to spare. Each leaf takes the smallest delay that
+leaves the best worst slack among its registers.
+
+- The tree stage applies it after its first repair, to leaves with a register more than 30 ps
+  short, with a margin of 10 ps and a hold floor of -20 ps, and then repairs again. In run
+  ``full-11`` the repair stopped at -91.7 ps on the learn engine's job clock registers, which
+  were captured at SS some 78 ps before their launch clock under the OCV derates.
+- The ECO stage applies it on the extracted parasitics after sizing, to every register within
+  5 ps of a miss, with 5 ps as both the margin and the hold floor. In run ``full-8`` sizing alone
+  closed setup and the stage added no such cell.
 
 The stage ends with an electrical round on its own extraction. The router rebuilds every net of a
 resized cell, and a rebuilt scan enable net of 56 loads came back 33 ps slower at its far pins

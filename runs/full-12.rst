@@ -75,3 +75,17 @@ The Liberty models of this run were copied to ``views/`` (``make abstracts``; th
 unchanged) and ``signoff run --record`` on the same build wrote ``runs/signoff.csv``. The runs of
 the sign-off command after that are listed in the README. No second run from an empty build
 folder was made.
+
+==========================================  ====================================================
+run of the sign-off command on this build   verdict
+==========================================  ====================================================
+in ``make signoff``                         SIGNOFF FAIL: 29 passed; failed: rebuilt, record
+``--record``, with ``make abstracts``       SIGNOFF PASS: 30 passed; record not compared (17
+                                            figures written)
+plain, with the files of ``18710c4``        SIGNOFF PASS: 31 passed; not applicable: frozen,
+                                            antenna, levels
+``--release``, same files                   SIGNOFF FAIL: 30 passed; failed: mutants (the locked
+                                            testbench alone catches 25 of 30)
+==========================================  ====================================================
+
+``.ci/run`` on a clean clone of ``18710c4`` with an empty HOME: 9 passed, 0 failed.

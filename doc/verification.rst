@@ -1,7 +1,7 @@
 Verification of the bridge lookup block
 =======================================
 
-The block is checked at its ports by one self-checking testbench, ``veb_tb`` (``tb/veb_tb.sv``), against a reference model written from the interface specification before the RTL (``model/ref/veb_ref_pkg.sv``). The testbench instantiates ``veb`` once as ``dut`` with its default parameters, drives both header links, the AHB-Lite port and both resets, and never looks inside the design. Every run ends with ``BENCH PASS`` or stops at the first mismatch with a ``BENCH FAIL`` line that gives the header, the edge and what was expected. A second, short testbench, ``veb_aging_pair_tb`` (``tests/veb_aging_pair_tb.sv``), is written from the same specification without the model. It checks one aging case over AHB alone and runs in the sign-off coverage and mutant checks as an extra bench.
+The block is checked at its ports by one self-checking testbench, ``veb_tb`` (``tb/veb_tb.sv``), against a reference model written from the interface specification before the RTL (``model/ref/veb_ref_pkg.sv``). The testbench instantiates ``veb`` once as ``dut`` with its default parameters, drives both header links, the AHB-Lite port and both resets, and never looks inside the design. Every run ends with ``BENCH PASS`` or stops at the first mismatch with a ``BENCH FAIL`` line that gives the header, the edge and what was expected.
 
 Testbench and model
 -------------------
@@ -55,8 +55,8 @@ All runs start from both resets and wait for ready. Each run has a watchdog of a
      - Receive headers back to back while a learn lands; duplicate learns 0 to 3 cycles apart; a move between two functions 0 to 13 cycles after the first learn, and back; a function sending to its own station; tagged VLAN 0; group source; learning disabled; a row of two static entries from keys that collide by the hash; a static install while two functions alternate learns of the same key at line rate. Then the cases of the protocol model's counterexamples listed below: a learn queued behind six others with lookups on both links; a delete or install of a key whose learn waits behind one to seven others; 32 moves that meet the last of eight learns while the sweep, at interval 1, takes every other turn of the update port; an install with a learn of its key 0 to 11 cycles behind it; a move that waits while an install fills its row with static entries, then eight new learns.
      - Visibility after 16 cycles; one write for duplicate learns; the last function named stays; ``LEARN_WRITES`` and ``LEARN_REFUSED`` exact where the order is fixed; refused learn never seen; install into a full static row refused; a learn against a static entry of its own key changes nothing; the static entry survives a pending learn; no refresh of a static entry. A waiting learn is seen 16 cycles after its header also while its write lands; after a delete its key is absent and after an install it holds the static entry, from the command's completion on; no skipped source lookup while the buffer fills; the evicted key stays absent; later learns still land, so refused entries leave the buffer.
    * - ``aging``
-     - ``SWEEP_INTERVAL`` 2. A stale entry, an entry refreshed by traffic, a static entry written with a single-bit error, and an entry refreshed once after its first decrement. The stale entry's age is read every eighth of a nominal pass. Eight more entries, learned with the stale one, sit in the eight rows that a bank-major sweep visits after its row. Once the stale entry is at age 1, receive lookups at line rate find the visit that removes it, and the eight entries get their first refresh about one sweep step apart from then on. Two rows that no other key uses get one and two entries learned with the stale one. Once the sweep has aged a row's first entry, which the testbench reads, a newer key is learned beside the single entry, and in the other row the first of the two aged entries is refreshed; then a third key of each row is learned into the full row.
-     - Six decrements one pass apart and removal at the seventh visit; the measured pass is at least ``BANKS`` x 256 x ``SWEEP_INTERVAL``; the entry lives 6 to 8 measured passes; refresh restores age 7; ``AGED_OUT`` within the model's range; ``ECC_CORRECTED`` 1 from the sweep; the static entry keeps age 7. Each of the eight entries is seen by every lookup 16 cycles after its refresh, whether the sweep reached its row before the refresh or while the refresh was pending. In each full row the third key evicts the dynamic entry of the lower age and leaves the one at age 7, whichever way each holds (lookups on both links and table reads); the model takes the aged entry's age from the read.
+     - ``SWEEP_INTERVAL`` 2. A stale entry, an entry refreshed by traffic, a static entry written with a single-bit error, and an entry refreshed once after its first decrement. The stale entry's age is read every eighth of a nominal pass. Eight more entries, learned with the stale one, sit in the eight rows that a bank-major sweep visits after its row. Once the stale entry is at age 1, receive lookups at line rate find the visit that removes it, and the eight entries get their first refresh about one sweep step apart from then on. Two rows that no other key uses get one and two entries learned with the stale one. Once the sweep has aged a row's first entry, which the testbench reads, a newer key is learned beside the single entry, and in the other row the first of the two aged entries is refreshed; then a third key of each row is learned into the full row. Last, a core reset empties the table, two dynamic entries are installed in one row with learning and the sweep off, ``SWEEP_INTERVAL`` is set to 6 and the sweep turned on, and the pair's age is read after each visit of its row.
+     - Six decrements one pass apart and removal at the seventh visit; the measured pass is at least ``BANKS`` x 256 x ``SWEEP_INTERVAL``; the entry lives 6 to 8 measured passes; refresh restores age 7; ``AGED_OUT`` within the model's range; ``ECC_CORRECTED`` 1 from the sweep; the static entry keeps age 7. Each of the eight entries is seen by every lookup 16 cycles after its refresh, whether the sweep reached its row before the refresh or while the refresh was pending. In each full row the third key evicts the dynamic entry of the lower age and leaves the one at age 7, whichever way each holds (lookups on both links and table reads); the model takes the aged entry's age from the read. The pair keeps one age, ``AGED_OUT`` reads 0 after each of its first six visits, and both are removed at the seventh, when ``AGED_OUT`` reads 2.
    * - ``ecc``
      - ``ECC_INJECT`` with one flip (entry bit, then check bit), two flips in way 0 of a full row, and two flips in an empty way; learns and deletes into those rows. Then, for each way, a full row of two dynamic entries rewritten with one flipped key bit, and one rewritten with two flipped check bits, which leave the key intact. Both keys are looked up as transmit destination, receive destination and, by their own function, as transmit source.
      - Lookups correct without counting; the next write counts; the entry in the bad way is a miss (either way is accepted for the first entry of an empty row, then the model follows what the reads show); a learn takes the bad way and the error is counted once; ``ECC_INJECT`` clears itself. With a single error every path hits and the source lookups give no learn (``LEARN_WRITES`` 0); with a double error every path misses the bad way, its owner's source lookup learns it back (``LEARN_WRITES`` 1, ``ECC_UNCORRECTABLE`` 1).
@@ -81,9 +81,6 @@ All runs start from both resets and wait for ready. Each run has a watchdog of a
    * - ``contention``
      - A function and a wire host exchanging frames at line rate in one bank; transmit destination, transmit source and receive destination in three rows of one bank; flows whose destinations change from header to header over seven rows of one bank, with a source in that bank moving between two functions on every header; two steady flows to two rows of one bank, with a new source offered in that bank and the sweep running; receive misses in the same bank with the sweep at interval 1.
      - Every decision, including requests that wait in the destination queues behind requests for other keys; both links reach 8 headers without a decision, also while transmit ready is held to the credit rule from both sides; the rates are printed, and the two steady flows must run at line rate, at most 2.0 cycles per header on each link, as the interface document promises (the run failed at 2.075 before the row copies); the new source is learned and the sweep reaches the busy bank.
-   * - ``veb_aging_pair_tb`` with ``+seed=1``
-     - No header traffic. Two keys that the hash of the interface specification places in one row of one bank, found from the fold in the testbench and printed with their bank and row. Both are first installed static, so that a third key of the row is refused, and deleted again. With the sweep off they are then installed dynamic, beside a static entry in another bank, and ``SWEEP_INTERVAL`` is set to 6 before the sweep is turned on. After the pair's third visit a dynamic entry is installed in the next row. The pair's age is read every 128 cycles, and after each visit the testbench waits until shortly before the earliest next one.
-     - Both at age 7 when the sweep starts, and at the same age after each visit of their row, with visits at least ``BANKS`` x 256 x 6 cycles apart; both removed in the seventh visit; ``AGED_OUT`` exactly 0 after reset and after the sixth visit, and exactly 2 after the seventh; the later dynamic entry still present at age 2 or more and the static entry at age 7; a table read that finds nothing gives ``TABLE_ENTRY`` 0.
 
 Design review findings
 ----------------------
@@ -162,7 +159,7 @@ What is not checked
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-On the current RTL, ``make ci-function`` catches 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn in control logic, as many as required in both draws. The draw over all modules moved when the fabric reset was mended: the four mutants that it held in the AHB slave, all caught, went with the rewritten lines, and their places went to mutants elsewhere, among them mutant 28, which ``veb_tb`` does not reach and ``veb_aging_pair_tb`` catches (see the table). An extra bench does not count at a release, where ``veb_tb`` alone binds and catches 25 of the 30. Mutant 11 (``credit_phase`` leaving the core reset at 1) survived until the interface specification fixed the edges at which a link gains its credits. The credit check now holds ready to those edges, and the ``latency`` run catches the mutant. We looked for a stimulus that shows each remaining survivor at the ports or registers and found none. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
+On the current RTL, ``make ci-function`` catches 26 of the 30 mutants drawn over all modules and 14 of the 20 drawn in control logic with ``veb_tb`` alone, as a release counts them, as many as required in both draws. Mutant 28 of the learn engine, in which two dynamic entries of one row that age out in the same sweep step count once in ``AGED_OUT``, is caught by the pair of entries at the end of the ``aging`` run (``AGED_OUT`` reads 1 instead of 2). Mutant 11 (``credit_phase`` leaving the core reset at 1) is caught by the ``latency`` run, whose credit check holds ready to the edges at which the interface specification lets a link gain its credits. No stimulus was found that shows a remaining survivor at the ports or registers. The reasons below come from reading the RTL against the interface specification, and for the counter queues from the bound that every run computes. They are reasoning, not a proof.
 
 Mutants 24 and 102 break the rule that no macro is accessed without a request. The bench cannot watch the macro pins, because the sign-off design check fails any bench that reaches inside the design, and a ``bind`` does. The project's own check ``make check-idle-access`` binds its checker outside the bench and fails on its bad input, which makes the change of mutant 24 in every bank. The sign-off command does not run that check, so both mutants still count as survivors in its score.
 
@@ -185,9 +182,6 @@ Mutants 24 and 102 break the rule that no macro is accessed without a request. T
    * - 24
      - In the request crossbar, one bank's request valid is always set.
      - The bank reads row 0 in every cycle that no requester is granted. A return register takes read data only at the edge after a granted access, which the idle reads neither delay nor replace, so only the macro pins and the power change. The specification rules the idle reads out, but the bench may not watch the macro pins (see above), and ``make check-idle-access`` does.
-   * - 28
-     - In the learn engine, bit 1 of the aged-out event queue reads as 0 when the queue shifts, so two dynamic entries of one row that age out in the same sweep step count once in ``AGED_OUT``.
-     - Caught by ``veb_aging_pair_tb``, in which ``AGED_OUT`` reads 1 instead of 2 after the pair's last visit. No run of ``veb_tb`` ages two entries of one row out in one sweep step and then reads ``AGED_OUT`` exactly, so that bench alone still misses it.
 
 Survivors of the control draw:
 

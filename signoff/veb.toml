@@ -164,13 +164,6 @@ from = ["hs_rdata", "hs_error"]
 modes = ["func"]
 reason = "held from the acknowledge edge until the next request; the slave loads them on the synchronized acknowledge"
 
-# two dynamic entries of one row that age out in one sweep visit, with AGED_OUT read exactly
-[[extra_bench]]
-top = "veb_aging_pair_tb"
-files = ["tests/veb_aging_pair_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1"]
-
 # Planted faults. Each patch in tests/faults/ breaks one of the design's main hazards in the RTL,
 # and the bench must catch it.
 [[fault]]

@@ -2047,6 +2047,92 @@ module veb_tb;
     end
     status_check(R_LEARN_WRITES);
     status_check(R_LEARN_REFUSED);
+    aging_pair();
+  endtask
+
+  // Two dynamic entries of one row are removed in the same sweep visit, and AGED_OUT counts both.
+  // A core reset first empties the table, so nothing else can age out while the pair is followed.
+  task automatic aging_pair();
+    localparam int POLL = 128;
+    station_t a;
+    station_t b;
+    int bank;
+    int row;
+    int pass_cycles;
+    int visits;
+    int visit_at;
+    int present_at;
+    int gone_at;
+    int started;
+    bit found;
+    logic [11:0] entry;
+    logic [2:0] age;
+    logic [31:0] aged;
+    core_reset_pulse();
+    wait_core_up();
+    set_ctrl(1'b0, 1'b0);
+    bank = int'($urandom_range(BANKS - 1, 0));
+    row = int'($urandom_range(ROWS - 1, 0));
+    a = pool.placed(bank, row, 12'h000, 1'b0);
+    b = pool.placed(bank, row, 12'h000, 1'b0);
+    install(pool.key(a), 86, 1'b0);
+    install(pool.key(b), 87, 1'b0);
+    reg_expect(R_AGED_OUT, 0);
+    reg_write(R_SWEEP_INTERVAL, 6);
+    pass_cycles = BANKS * ROWS * 6;
+    set_ctrl(1'b0, 1'b1);
+    started = cyc;
+
+    // follow the pair's age; after each visit, sleep until shortly before the next can come
+    age = 3'd7;
+    visits = 0;
+    gone_at = 0;
+    present_at = cyc;
+    while (gone_at == 0) begin
+      wait_cycles(POLL);
+      table_read_raw(pool.key(a), found, entry);
+      if (!found) begin
+        gone_at = cyc;
+        break;
+      end
+      present_at = cyc;
+      if (entry[6:0] != 7'd86 || entry[8] || int'(entry[11:9]) > int'(age) || int'(entry[11:9]) + 1 < int'(age)) begin
+        fail($sformatf("pair entry A reads function %0d static %0d age %0d, expected function 86 dynamic at age %0d or %0d",
+                       entry[6:0], entry[8], entry[11:9], age, age - 3'd1));
+      end
+      if (entry[11:9] != age) begin
+        age = entry[11:9];
+        visits++;
+        visit_at = cyc;
+        table_read_raw(pool.key(b), found, entry);
+        if (!found || entry[6:0] != 7'd87 || entry[11:9] != age) begin
+          fail($sformatf("pair entry B reads found %0d function %0d age %0d after the row's visit %0d, expected function 87 at age %0d",
+                         found, entry[6:0], entry[11:9], visits, age));
+        end
+        reg_expect(R_AGED_OUT, 0);
+        wait_cycles(pass_cycles - 4 * POLL - (cyc - visit_at));
+      end
+      if (cyc > started + 9 * pass_cycles) begin
+        fail("pair entries still present after 9 passes at SWEEP_INTERVAL 6");
+      end
+    end
+    if (visits != 6) begin
+      fail($sformatf("pair entries removed after %0d decrements, expected 6", visits));
+    end
+
+    // both gone in one visit, each counted
+    model.expire(pool.key(a), present_at, gone_at);
+    model.expire(pool.key(b), present_at, gone_at);
+    model.settle_removal(pool.key(a), gone_at);
+    model.settle_removal(pool.key(b), gone_at);
+    table_read_raw(pool.key(b), found, entry);
+    if (found) begin
+      fail($sformatf("pair entry B still present at age %0d after A was removed", entry[11:9]));
+    end
+    wait_cycles(64);
+    reg_expect(R_AGED_OUT, 2);
+    set_ctrl(1'b1, 1'b0);
+    $display("pair in bank %0d row %0d removed in one sweep visit after %0d cycles, AGED_OUT 2", bank, row, gone_at - started);
   endtask
 
   // ---------------------------------------------------------------------
@@ -3239,7 +3325,7 @@ module veb_tb;
       "workload": limit_cycles = 40000;
       "latency": limit_cycles = 8000;
       "learn": limit_cycles = 60000;
-      "aging": limit_cycles = 200000;
+      "aging": limit_cycles = 300000;
       "ecc": limit_cycles = 20000;
       "counters": limit_cycles = 55000;
       "ahb": limit_cycles = 16000;

@@ -82,6 +82,6 @@ The project needs the installed `signoff` command, which is its sign-off, and Yo
 
     bash .ci/run
 
-It runs `signoff run signoff/veb.toml --only lock,design,bench,coverage,mutants` (coverage and mutants also run the extra testbench `tests/veb_aging_pair_tb.sv`, which does not count at a release), the flow through placement (`make place BUILD=build/ci`), the floorplan check and its bad input, `signoff run --early` on the placed database, the read-back of the committed abstracts with its bad input (`make check-views`, `make check-views-bad`), and the count of macro accesses in idle with its bad input (`make check-idle-access`, `make check-idle-access-bad`).
+It runs `signoff run signoff/veb.toml --only lock,design,bench,coverage,mutants`, the flow through placement (`make place BUILD=build/ci`), the floorplan check and its bad input, `signoff run --early` on the placed database, the read-back of the committed abstracts with its bad input (`make check-views`, `make check-views-bad`), and the count of macro accesses in idle with its bad input (`make check-idle-access`, `make check-idle-access-bad`).
 
 Other targets: `make bench` (design and bench only), `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make finish`, `make views`, `make abstracts` (renews the committed `views/` from the views just built), `make early`, `make check-floorplan`, `make checks` (the project's own checks, see doc/checks.rst), `make model`, and `make signoff`, which rebuilds everything to GDS and runs the sign-off command and the own checks. From a finished run, which they only read, `make floorplan-macros`, `make integration-figures` and `make routed-image` (with `RUN=NAME`, `RUN_DIR` for its `6_final.odb` and `6_final.spef`, and `SIGNOFF_DIR` for the sign-off command's output) write the macro and pin tables of `doc/floorplan_macros.rst`, the IR drop, scan and clock figures of `doc/integration_figures.rst`, and `runs/routed.png` with the macros labelled (`scripts/figures.mk`).

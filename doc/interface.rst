@@ -270,7 +270,7 @@ Resets
 
 Core reset (``rst_n`` alone). A core reset needs ``rst_n`` low at one or more rising edges of ``clk``. Let edge k be the last rising edge of ``clk`` before ``rst_n`` falls. Both ready outputs change only on rising edges of ``clk`` and are sampled low at every edge from k + 4 on, so the last header that can be accepted is taken at edge k + 3. No decision is sampled valid at edge k + 4 or later until headers are accepted again after the reset, and a header whose decision had not been sampled by edge k + 3 gets none. When ``rst_n`` rises, the block clears the forwarding table, the anti-spoof table and the counters in about 260 cycles, and the ready outputs rise after that. All control and status registers return to their reset values. While the core is in reset or clearing its tables, every AHB access gets an ERROR response, and so does an access that was waiting for the core when ``rst_n`` fell. An access that the core had already completed may end with OKAY. An access whose address phase comes less than 4 ``clk`` cycles and 2 ``hclk`` cycles after ``rst_n`` falls may end with either response. An AHB access whose address phase comes after the header links' ready outputs have risen is served normally.
 
-Fabric reset (``hresetn`` alone). A fabric reset needs ``hresetn`` low at one or more rising edges of ``hclk``. The AHB slave returns to idle with ``hreadyout`` high, and an access in progress is abandoned: if the core had not performed it yet, it never will. Tables, counters, control registers and header traffic are not affected. The first access after ``hresetn`` rises, even in the first cycle, is served normally. Its wait states last until the core end of the register handshake has been reset as well, which adds about seven ``hclk`` cycles at the rated clocks.
+Fabric reset (``hresetn`` alone). A fabric reset needs ``hresetn`` low at one or more rising edges of ``hclk``. The AHB slave returns to idle with ``hreadyout`` high, and an access in progress is abandoned. The core can still perform it, once, until two ``hclk`` cycles and four ``clk`` cycles after ``hresetn`` falls. If the core has not performed it by then, it never will. Tables, counters, control registers and header traffic are not affected. The first access after ``hresetn`` rises, even in the first cycle, is served normally. Its wait states last until the core end of the register handshake has been reset as well, which adds about seven ``hclk`` cycles at the rated clocks.
 
 No port takes a transfer while the logic behind it is in reset. Both resets at once act as both alone. At power-up the outputs are undefined until ``rst_n`` has been low at four rising edges of ``clk`` (two in test mode), and from then on they follow the core reset rules above.
 

@@ -211,9 +211,9 @@ The clocks are asynchronous. Every signal between them passes a two-stage synchr
 
 No ASAP7 scan flop has an asynchronous reset, so every register uses a synchronous reset. ``rst_n`` enters a three-stage reset synchronizer. Its second stage (``rst_early``) clears the ready registers of the header links, and its third stage resets the rest one cycle later, so a header taken in the last cycle before ready falls lands in logic that is not yet in reset and is then discarded. Ready therefore changes only on clock edges. ``hresetn`` can fall at any point of an ``hclk`` cycle and rises on an ``hclk`` edge, as AHB allows. One register of the slave samples it, and every other fabric register follows that sample one cycle later, so a fall close to an edge resets the whole slave or none of it. The sample drives ``hreadyout`` high and ``hresp`` low at once. In the next cycle the slave starts from idle and takes the address phase of that cycle, so the first access after the release is captured.
 
-The core end of the register handshake has a reset exchange of its own with the fabric end, a four-phase request and acknowledge through two-stage synchronizers. The slave raises the request after every fabric reset and every time it sees the core in reset, which covers an access that it abandons because ``core_ready`` fell. The core end stays in reset while it sees the request, which clears an acknowledge of the abandoned access and cancels it if the core has not performed it yet, and then raises the acknowledge. A new access to the core waits in wait states until the whole exchange is over, so no acknowledge from before the reset can complete it. The exchange does not stop a table, anti-spoof or snapshot command that a unit has already taken, and the next access waits for that unit as usual. The first register read after a fabric reset takes 12 or 13 wait states at the rated clocks instead of 5. In test mode ``hresetn`` also resets the core end directly, without a synchronizer. After any fabric reset the core end takes a request only once it has seen the request low, so a request that was abandoned but is still high at its synchronizer when the core end leaves the reset is not performed then. A request that the slave raised at the edge that first samples ``hresetn`` low can still reach the core end before the reset does, and the core then performs that access once, within a few ``clk`` cycles of the fall, and its acknowledge is discarded.
+The core end of the register handshake has a reset exchange of its own with the fabric end, a four-phase request and acknowledge through two-stage synchronizers. The slave raises the request after every fabric reset and every time it sees the core in reset, which covers an access that it abandons because ``core_ready`` fell. The core end stays in reset while it sees the request, which clears an acknowledge of the abandoned access and cancels it if the core has not performed it yet, and then raises the acknowledge. A new access to the core waits in wait states until the whole exchange is over, so no acknowledge from before the reset can complete it. The exchange does not stop a table, anti-spoof or snapshot command that a unit has already taken, and the next access waits for that unit as usual. A register read whose address phase is in the first ``hclk`` cycle after a fabric reset takes 12 or 13 wait states at the rated clocks instead of 5. In test mode ``hresetn`` also resets the core end directly, without a synchronizer. After any fabric reset the core end takes a request only once it has seen the request low, so a request that was abandoned but is still high at its synchronizer when the core end leaves the reset is not performed then. A request that the slave raised at the edge that first samples ``hresetn`` low can still reach the core end before the reset does; the core then performs that access once, and its acknowledge is discarded.
 
-The slave holds the address phase and the write data in registers of its own and copies them to the held address, direction and data only at the edge that raises a request. After a reset the core may still take the abandoned request for a few cycles, and the next request waits for the exchange, so the core never loads a field that is changing.
+The slave holds the address phase and the write data in registers of its own and copies them to the held address, direction and data only at the edge that raises a request. After a reset the core may still take the abandoned request, within the window that the interface gives, and the next request waits for the exchange, so the core never loads a field that is changing.
 
 After a core reset an init engine writes every row of every bank in parallel, then the anti-spoof table and the counters, in 256 cycles. The links and the core registers accept nothing until it is done.
 

@@ -14,7 +14,7 @@ come from the run ``place-rtl-2`` (see runs/). Slack figures rest on the typical
 and are estimates. The picture runs/placed.png is drawn from the placed database by
 scripts/placed_image.tcl (``make placed-image``), with the cells coloured by unit. The script now
 also labels each macro with its bank number or its name, and ``make routed-image`` draws
-runs/routed.png the same way from a finished run (``full-8``); runs/placed.png predates the labels.
+runs/routed.png the same way from a finished run (``full-13``); runs/placed.png predates the labels.
 
 Outline
 -------
@@ -120,7 +120,7 @@ specification), so these sit at the centre, where the arms meet, at one distance
 The groups mirror each other: the even banks' data macros are the inner columns (x 38.04 and
 148.82 um) and the odd banks' stand at the outline (x 2.16 and 184.70 um). The odd banks are
 therefore the farthest, and the four-cycle round trip, the same for every bank, is sized for them. In run
-``full-8`` the least round-trip slack is in the north-west group, 157.9 ps at bank 1 and 166.0 ps
+``full-13`` the least round-trip slack is in the north-west group, 158.2 ps at bank 1 and 158.3 ps
 at bank 0 (integration notes).
 
 .. include:: floorplan_macros.rst
@@ -214,12 +214,14 @@ ungated clock over the 110 um from the south edge to the root and belong to the 
 command takes its buffers from every flavour, so two of them are SLVT.
 
 After routing the groups do not keep the spread of the balancing. On the extracted parasitics of
-run ``full-8`` their means span 393.8 to 454.9 ps at SS (61.1 ps; 44.9 ps at FF), and the
-registers' arrivals span 388.5 to 532.6 ps around a mean of 419.5 ps (``make check-clock``), where
-release 1.1 had 60.5 ps, 114.2 ps and 373.3 ps. The sized subtrees are slower and more uneven
-inside a group, the correlated estimate widened the spread before balancing (263 to 463 ps against
-243 to 413 ps), and the latest groups, which set the target, were not made faster. The tree stage
-needs 345 delay cells where release 1.1 needed 264, but 63 of its chains sit behind their gates.
+run ``full-13`` their means span 398.2 to 507.6 ps at SS (109.4 ps; 59.8 ps at FF), and the
+registers' arrivals span 393.9 to 511.3 ps around a mean of 419.8 ps (``make check-clock``). The
+latest group is the eight registers behind the result gate of ``gen_cmp[0]``, at 507.6 ps; the
+other 114 groups span 54.0 ps, and why that one group is late was not looked into. In run
+``full-8`` the sized subtrees were slower and more uneven inside a group, the correlated estimate
+widened the spread before balancing (263 to 463 ps against 243 to 413 ps without it), and the
+latest groups, which set the target, were not made faster. The tree of ``full-13`` holds 437 delay
+cells.
 
 Useful skew is the one exception to balanced groups. One procedure (``flow/useful_skew.tcl``)
 applies it at two stages. A register that misses setup at SS, or lies within the margin of a

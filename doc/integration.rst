@@ -35,8 +35,8 @@ and hide hold misses at the chip level.
 
 - The SDC of each mode is the project's SDC as sign-off reads it, written out whole by
   ``write_sdc`` at the slow corner. It needs no helper script: the port budgets name their reference
-  register (``u_rx_ingress.dst_entry[15]$_DFF_P_/CLK`` for ``clk`` and
-  ``hrdata[13]$_SDFF_PN0_/CLK`` for ``hclk`` in run ``full-8``). Read on the final database of run
+  register (``u_tx_ingress.dst_entry[76]$_DFF_P_/CLK`` for ``clk`` and
+  ``u_ahb.address[11]$_DFF_P_/CLK`` for ``hclk`` in run ``full-13``). Read on the final database of run
   ``full-4b`` with its parasitics, the functional one gave sign-off's worst slacks at SS of that run
   (setup -13.2 ps, hold 36.2 ps); this comparison was not repeated on a later run. The shift one times as the
   project's SDC does in OpenSTA, whose worst setup slack at SS (4,710.6 ps) is not sign-off's
@@ -50,8 +50,8 @@ and hide hold misses at the chip level.
   models list ``VDD`` and ``VSS`` as inputs without arcs: connect them as supplies.
 - The library ``comment`` of each model gives the early and late arrival of the clock at the
   reference registers of the port budgets, at that corner and without the clock port's driver:
-  ``clk`` 374.6 to 432.0 ps and ``hclk`` 103.4 to 123.0 ps at SS, 217.5 to 249.5 ps and 61.7 to
-  72.6 ps at FF in run ``full-8``. The chip's registers at the other end of a link must see their clock that long after
+  ``clk`` 374.4 to 432.5 ps and ``hclk`` 100.1 to 118.4 ps at SS, 218.0 to 248.5 ps and 59.6 to
+  69.8 ps at FF in run ``full-13``. The chip's registers at the other end of a link must see their clock that long after
   the block's clock pin (the late figure for setup, the early one for hold).
 
 The fast model gives each output only its late clock-to-output, so a hold check at the chip must take
@@ -74,21 +74,21 @@ case analysis) and the ports without function under ``[[allow]]`` in ``signoff/v
 ``make check-views-bad`` feeds it the slow model without the output ``tx_hdr_ready``
 (``tests/cases/views_cut_port.sed``), on which it must fail.
 
-Worst slack of each interface group in ps, from the abstracts of run ``full-8``:
+Worst slack of each interface group in ps, from the abstracts of run ``full-13`` (``make check-views``):
 
 ================  ====  ==========  =========  ==========  =========
 group             side  setup, SS   hold, SS   setup, FF   hold, FF
 ================  ====  ==========  =========  ==========  =========
-transmit header   in    83.4        46.0       233.7       17.6
-transmit header   out   168.3       249.6      285.2       130.6
-receive header    in    64.7        42.4       215.0       16.4
-receive header    out   164.3       210.3      275.2       105.3
-decisions         out   106.1       209.5      279.6       99.9
-scan              in    149.3       30.7       267.0       23.3
-scan              out   56.1        240.2      212.0       123.0
-AHB-Lite          in    550.7       51.0       861.2       15.7
-AHB-Lite          out   976.7       89.7       1075.2      36.0
-core reset        in    (1086.5)    \-         (994.2)     \-
+transmit header   in    62.0        48.2       220.4       22.0
+transmit header   out   171.6       247.2      284.9       129.2
+receive header    in    83.0        49.4       228.6       20.5
+receive header    out   149.8       223.8      268.0       110.4
+decisions         out   128.9       212.7      291.1       101.3
+scan              in    140.5       58.4       267.0       29.3
+scan              out   41.1        219.7      208.4       117.3
+AHB-Lite          in    510.8       40.2       843.3       12.7
+AHB-Lite          out   901.4       146.0      1043.6      64.4
+core reset        in    (1093.0)    \-         (998.9)     \-
 ================  ====  ==========  =========  ==========  =========
 
 These figures are estimates. Port by port against sign-off's on the full layout of run ``full-4b``, at SS, the
@@ -103,13 +103,13 @@ differences are about half. The reasons:
   arcs, which is most of the inputs' optimism.
 - One clock-to-output table, the late one, for hold as well: the outputs' hold figures are high.
 - Typical-only SRAM views, at both corners and without their 10% derate.
-- ``rst_n``, and in the SDC of release 1.2, from which these models come, ``hresetn`` into ``clk``,
-  are bounded by ``set_max_delay -ignore_clock_latency`` (the current SDC bounds ``hresetn`` into
-  ``clk`` in shift mode only),
-  which a timing model cannot carry: the model's arc already takes off the register's clock latency,
-  and the top no longer counts the reference register's, so the core reset figure in brackets reads
-  about two clock arrivals high (sign-off: 281.1 ps at SS, 526.2 ps at FF). The AHB-Lite input figure
-  is ``htrans[1]``; sign-off's worst there is the ``hresetn`` bound (422.7 ps at SS).
+- ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency``, which a timing model cannot
+  carry: the model's arc already takes off the register's clock latency, and the top no longer
+  counts the reference register's, so the core reset figure in brackets reads about two clock
+  arrivals high. OpenSTA on the final database of run ``full-13`` with its parasitics and the
+  functional SDC, one corner a session, gives 237.5 ps at SS and 507.3 ps at FF. ``hresetn`` has a
+  port budget on ``hclk`` like the other AHB-Lite inputs. The AHB-Lite input figure is
+  ``haddr[8]``; the same OpenSTA session gives 472.3 ps as the worst AHB-Lite input at SS.
 
 Outline and pins
 ----------------
@@ -135,26 +135,26 @@ Round trip and idle power
 -------------------------
 
 The bank round trip has the same four cycles for every bank. Its setup slack at the slow corner
-with extracted parasitics, from run ``full-8`` (``make check-bank-slack``), is:
+with extracted parasitics, from run ``full-13`` (``make check-bank-slack``), is:
 
 ====  ==============================  ===============================  ==========
 bank  address, E2 to E3 (ps)          read data, E3 to E4 (ps)         round trip
 ====  ==============================  ===============================  ==========
-0     166.0                           316.5                            166.0
-1     157.9                           305.2                            157.9
-2     263.2                           309.9                            263.2
-3     206.4                           308.6                            206.4
-4     172.5                           200.1                            172.5
-5     161.6                           204.7                            161.6
-6     320.5                           273.6                            273.6
-7     318.0                           234.9                            234.9
+0     158.3                           332.0                            158.3
+1     158.2                           306.8                            158.2
+2     246.2                           324.4                            246.2
+3     173.7                           357.2                            173.7
+4     215.4                           196.6                            196.6
+5     213.7                           191.6                            191.6
+6     325.6                           247.0                            247.0
+7     314.9                           204.5                            204.5
 ====  ==============================  ===============================  ==========
 
 The figures rest on the typical-only SRAM views, derated by 10%, and are estimates.
 
 The idle-to-load ratio of standard-cell power in the same run, from simulated activity on the
-routed netlist with its extracted parasitics (``make check-power-ratio``), is 9.0%: 1.164 mW in
-idle against 12.930 mW under load, at the typical corner. The limit is 15%.
+routed netlist with its extracted parasitics (``make check-power-ratio``), is 10.6%: 1.401 mW in
+idle against 13.160 mW under load, at the typical corner. The limit is 15%.
 
 The last four sections are written from a finished run by ``make integration-figures`` (see
 the first line of ``doc/integration_figures.rst``), and each names its run.

@@ -31,3 +31,4 @@ full-10,d2c0c45 RTL / f852b8d (the flow of a5a723b but for one comment),final,8.
 trial-vt,full-10 final database / scripts/vt_recovery.tcl (not committed database; 4 threads),final,8.9,0,4.0,-,-,39704.5,-,44023,trial: 4876 of 6783 SLVT cells swapped to LVT where setup at SS keeps 15 ps and register hold at FF 10 ps; sign-off slack/power/electrical only: cell power 4.551 mW (4.680); not adopted (runs/vt-recovery.rst)
 full-11,9e98aba RTL / a9f5c54,final,-14.1,-77.5,5.1,0,0,39704.5,6590.2,44577,"make signoff THREADS=12 in a fresh clone, taken up again after three flow fixes (EST-0104 in the clock balance, the route floor passed with ROUTE_SETUP_FLOOR_PS=-100, RSZ-3006 in the ECO electrical repair): first layout of the fabric reset mend; SIGNOFF FAIL on slack (-14.1 ps, 20 endpoints), clocks (port skew 48.7 ps, clock pin slew 136.9 ps at TT), rebuilt and record (committed files are release 1.2's); mutants open (25 of 30); tree stage -91.7 ps (full-8 -34.6); cell power 4.92 mW; not adopted"
 full-12,9e98aba RTL / d7fc8e9,final,6.3,0,5.0,0,0,39704.5,6596.9,44715,"make signoff THREADS=12 in a fresh clone; synthesis to placement copied from full-11 (inputs unchanged), tree stage onward in one make: tree-stage useful skew (74 cells on 49 leaves), late port registers moved, driven direct sink groups; tree stage -48.5 ps (full-11 -91.7), global route repaired -10.7; SIGNOFF FAIL only on rebuilt and record (committed files release 1.2s); port skew 24.0 ps, clock slew 58.8 ps at TT; cell power 4.93 mW; every own check passes"
+full-13,9e98aba RTL / 933d73c (flow of d7fc8e9),final,6.3,0,5.0,0,0,39704.5,6596.9,44715,"release run of release 1.3: make signoff THREADS=12 in a fresh clone with an empty build folder, one make without a stop (137 min); reproduces full-12 (stage figures equal, rebuilt abstracts equal to the committed ones, all 19 recorded figures equal); SIGNOFF PASS (31 passed), again with --release; every own check passes; cell power 4.93 mW, port skew 24.0 ps, clock slew 58.8 ps at TT"

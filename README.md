@@ -2,15 +2,15 @@
 
 `veb` decides where every frame header of a 400 Gb/s SR-IOV NIC goes: loop back to one of the NIC's functions (the PF and up to 127 VFs), send to the wire, flood or drop. It takes one transmit and one receive header every two cycles of its 840 ps core clock, checks transmit sources against an anti-spoof table, looks both directions up in a 4,096-entry forwarding database of eight SRAM banks with SEC-DED, learns and ages source MACs, and counts per function. Control and table access use AHB-Lite on a 400 MHz fabric clock. It is one flat ASAP7 block with 19 SRAM macros, built with our own Yosys and OpenROAD Tcl flow.
 
-![routed block of run full-12, cells coloured by unit](runs/full-12.png)
+![routed block of run full-13, cells coloured by unit, macros labelled](runs/routed.png)
 
-**Release 1.2** is commit `a5a723b`: the frozen RTL of `d2c0c45` with the clock tree for power of `55d8036`, as run `full-8` built it with `make signoff` from a fresh clone and an empty build folder (`runs/full-8.rst`, `runs/release-1.2.rst`). It takes 4.68 mW of standard-cell power under the workload, against 5.50 mW in release 1.1 and the goal of 4.95 mW, at the same outline and RTL (`runs/clock-power.rst`). In `full-8` the sign-off command failed only on the two items that compare committed files, the abstracts and the recorded figures, which were still release 1.1's. `a5a723b` commits that run's, and on the same build the sign-off command then gives **SIGNOFF PASS** with `--release` (31 passed; frozen, antenna and levels not applicable), with every own check passing. Run `full-9`, `make signoff` in a fresh clone of `a5a723b` with an empty build folder in one run, rebuilt `full-8` byte for byte and gave **SIGNOFF PASS** (31 passed), again with `--release`, with every own check passing: release 1.2 is **signed off** (`runs/release-1.2.rst`). The previous release, **1.1**, is commit `a0c8396`, run `full-7`, signed off (`runs/release-1.1.rst`). Run `full-10` repeated the release run on a replacement machine: SIGNOFF PASS, again with `--release`. A threshold-voltage trial on its final database (`runs/vt-recovery.rst`, `make vt-trial`, a script that runs at commit `8f47f4f` on `full-10`'s database) gives 4.55 mW at unchanged slack; it is not in the release.
+**Release 1.3** is the layout of the fabric reset mend, signed off. A fabric reset low across a single `hclk` edge could let the next AHB read of release 1.2 complete with the abandoned access's data. One register now samples `hresetn`, and the core end of the register handshake is reset through a request and acknowledge of its own before the next access (specification, section Clocks and resets). Its RTL is `9e98aba` and its flow that of `d7fc8e9`, whose tree stage applies useful skew before its second repair, moves late port registers to a nearer leaf and drives groups of direct sinks through a buffer of their own. Run `full-13`, the release run, is `make signoff THREADS=12` in a fresh clone of `933d73c` with an empty build folder, in one run of 137 minutes: **SIGNOFF PASS** (31 passed; frozen, antenna and levels not applicable), again with `--release`, with every own check passing (`runs/full-13.rst`, `runs/release-1.3.rst`). It reproduced run `full-12`, whose abstracts in `views/` and figures in `runs/signoff.csv` the sign-off command found equal. The commits after `933d73c` change documents and records only.
 
-**Main after release 1.2** mends a fault of release 1.2: a fabric reset low across a single `hclk` edge could let the next AHB read complete with the abandoned access's data. One register now samples `hresetn`, and the core end of the register handshake is reset through a request and acknowledge of its own before the next access (specification, section Clocks and resets). All bench runs pass, the two `fabric_reset` runs included. Its layout is run `full-12` (`runs/full-12.rst`): `make signoff THREADS=12` in a fresh clone of `d7fc8e9`, with synthesis to placement taken over unchanged from run `full-11`. The tree stage now applies useful skew before its second repair, moves late port registers to a nearer leaf and drives groups of direct sinks through a buffer of their own. That took setup after the tree stage from -91.7 to -48.5 ps, and the final setup is +6.3 ps. In `make signoff` the sign-off command failed only on `rebuilt` and `record`, which compare the committed abstracts and figures, then still release 1.2's, and every own check passed. With `full-12`'s Liberty models in `views/` and its figures in `runs/signoff.csv`, the sign-off command on the same build gives **SIGNOFF PASS** (`runs/full-12.rst`). The mutant bar over all modules is met only with the extra testbench `tests/veb_aging_pair_tb.sv` (26 of 30), which catches survivor 28. At a release only the locked testbench counts, and it catches 25 of 30, so `--release` fails on mutants and main is not released. No second run from an empty build folder was made.
+**Release 1.2** is commit `a5a723b`, run `full-8`, rebuilt by runs `full-9` and `full-10` (`runs/release-1.2.rst`); **1.1** is commit `a0c8396`, run `full-7` (`runs/release-1.1.rst`). A threshold-voltage trial on `full-10`'s final database (`runs/vt-recovery.rst`, `make vt-trial`, a script that runs at commit `8f47f4f` on that database) gave 4.55 mW at unchanged slack; it is in neither release.
 
 ## Targets and measured results
 
-Main at `d7fc8e9`, from run `full-12` (RTL `9e98aba`), recorded in `runs/signoff.csv`. Figures at the slow corner rest on the typical-only SRAM views and are estimates.
+Release 1.3, from run `full-13` at `933d73c` (RTL `9e98aba`), recorded in `runs/signoff.csv` by `signoff run --record` on its build, which wrote the file unchanged from run `full-12`'s. Figures at the slow corner rest on the typical-only SRAM views and are estimates.
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
@@ -33,24 +33,25 @@ Main at `d7fc8e9`, from run `full-12` (RTL `9e98aba`), recorded in `runs/signoff
 | DRC, LVS, routing | clean | clean, 0 router violations | sign-off drc, lvs, routing |
 | cells | about 50,000, at most 100,000 | 36,482 synthesized, 44,715 final (without taps) | sign-off size |
 | bench coverage | 90% lines and branches | 99.8% lines, 99.5% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 with the extra testbench (25 with the locked testbench alone, which binds at a release), 14 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20, with `veb_tb` alone as at a release | sign-off mutants |
 | scan | every chain shifts | 8 chains, 6,782 flops | check-scan-shift |
 | no macro access in idle | the specification's rule behind the idle limit | none outside the sweep's visits (RTL) | check-idle-access |
 
-Release 1.2 (run `full-8`) met every target in one whole run from a clean build folder (`runs/release-1.2.rst`). The notes below are release 1.2's.
+Release 1.3 (run `full-13`) meets every target in one whole run from an empty build folder.
 
 Narrow or short of an aim, and why:
 
-- The clock tree's aims were missed. After extraction the group means spread 61.1 ps at SS (aim 25 ps), and the registers' clock arrives later and wider than in release 1.1 (mean 419.5 ps against 373.3 ps, spread 144.0 ps against 114.2 ps). The tree needs 345 delay cells (264 before) and the block 1,441 hold buffers (1,117 before). The sized subtrees are slower and more uneven inside a group, and the latest groups, which set the balancing target, were not made faster (`doc/floorplan.rst`, `runs/release-1.2.rst`).
-- Power was recovered in the clock tree only. The tree stage's repair, which now reads what routing will show, swapped 2,423 cells to a faster threshold voltage, and the sequential and combinational parts rose by 0.08 mW together. Threshold voltage and size on paths with room were not tried.
-- Hold at FF closes by 4.0 ps.
-- Both mutant bars are met with no margin (26 of 30, 14 of 20). The four survivors of the first draw cannot be seen at the ports as the interface specifies them (`doc/verification.rst`); survivor 24, an idle bank read, shows only at the macro pins, which the own check `make check-idle-access` watches.
-- Bank count. `BANKS` = 8: as placed, full-2 has 53,278 cells and full-8 44,023, nearest the estimate of 50,000 (`runs/synth-count.rst`).
+- Clock pin slew is 58.8 ps at TT against 60 ps, at `rx_dec_data[11]`, a port register that the tree stage moved to a nearer leaf to keep it within the port skew limit.
+- Standard-cell power is 4.93 mW against the goal of 4.95 mW. The clock part rose from 1.59 mW in release 1.2 to 1.84 mW, with 104 more clock network cells and 92 more delay cells, among them the 74 cells of the tree stage's useful skew; how the rise splits among them was not measured. The threshold-voltage trial on release 1.2's layout is not in the flow.
+- Setup closes by 6.3 ps at SS and hold by 5.0 ps at FF.
+- The clock tree is wider than balanced: the groups' mean arrivals span 109.4 ps at SS, set by eight registers behind the result gate of `gen_cmp[0]` at 507.6 ps, whose cause was not looked into; the other 114 groups span 54.0 ps (`doc/floorplan.rst`). The tree has 437 delay cells and the block 1,422 hold buffers.
+- Both mutant bars are met with no margin (26 of 30, 14 of 20). The four survivors of the draw over all modules cannot be seen at the ports as the interface specifies them (`doc/verification.rst`); survivor 24, an idle bank read, shows only at the macro pins, which the own check `make check-idle-access` watches.
+- Bank count. `BANKS` = 8: as placed, full-2 has 53,278 cells and full-13 44,715, nearest the estimate of 50,000 (`runs/synth-count.rst`).
 - IR drop is fed at the block's M9 supply pins. The chip's own share of the drop comes on top (`doc/integration.rst`).
 
 ## Hand-off views
 
-`make views` builds the GDS, the final netlist, the SPEF, an SDC for each mode and the LEF abstract and Liberty models at SS and FF, each model in an OpenROAD session of its own corner, in `build/veb/views/` (it runs the flow first when needed). `make abstracts` copies the LEF and the two Liberty models to `views/`, where they are committed from run `full-12` (the LEF unchanged since `full-8`); sign-off's `rebuilt` check holds them equal to the ones just built. The Liberty models give each output only its late clock-to-output, so the chip's hold checks must take off how much earlier each output can change, which the Integration notes give for each port group under Early outputs. What the chip needs to place, clock, feed and time the block is in `doc/integration.rst`, and the macro and pin tables in `doc/floorplan_macros.rst`.
+`make views` builds the GDS, the final netlist, the SPEF, an SDC for each mode and the LEF abstract and Liberty models at SS and FF, each model in an OpenROAD session of its own corner, in `build/veb/views/` (it runs the flow first when needed). `make abstracts` copies the LEF and the two Liberty models to `views/`, where they are committed from run `full-12`, equal to run `full-13`'s (the LEF unchanged since `full-8`); sign-off's `rebuilt` check holds them equal to the ones just built. The Liberty models give each output only its late clock-to-output, so the chip's hold checks must take off how much earlier each output can change, which the Integration notes give for each port group under Early outputs. What the chip needs to place, clock, feed and time the block is in `doc/integration.rst`, and the macro and pin tables in `doc/floorplan_macros.rst`.
 
 ## RTL freeze
 

@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 of ``veb`` mends a fault of release 1.2: a fabric reset low across a single ``hclk``
+Release 1.3 of ``veb`` is commit ``3849756``. It mends a fault of release 1.2: a fabric reset low across a single ``hclk``
 edge could let the next AHB read complete with the abandoned access's data. One register samples
 ``hresetn``, and the core end of the register handshake is reset through a request and
 acknowledge of its own before the next access (specification, section Clocks and resets). Its RTL

@@ -4,7 +4,7 @@
 
 ![routed block of run full-13, cells coloured by unit, macros labelled](runs/routed.png)
 
-**Release 1.3** is the layout of the fabric reset mend, signed off. A fabric reset low across a single `hclk` edge could let the next AHB read of release 1.2 complete with the abandoned access's data. One register now samples `hresetn`, and the core end of the register handshake is reset through a request and acknowledge of its own before the next access (specification, section Clocks and resets). Its RTL is `9e98aba` and its flow that of `d7fc8e9`, whose tree stage applies useful skew before its second repair, moves late port registers to a nearer leaf and drives groups of direct sinks through a buffer of their own. Run `full-13`, the release run, is `make signoff THREADS=12` in a fresh clone of `933d73c` with an empty build folder, in one run of 137 minutes: **SIGNOFF PASS** (31 passed; frozen, antenna and levels not applicable), again with `--release`, with every own check passing (`runs/full-13.rst`, `runs/release-1.3.rst`). It reproduced run `full-12`, whose abstracts in `views/` and figures in `runs/signoff.csv` the sign-off command found equal. The commits after `933d73c` change documents and records only.
+**Release 1.3** is commit `3849756`: the layout of the fabric reset mend, signed off. A fabric reset low across a single `hclk` edge could let the next AHB read of release 1.2 complete with the abandoned access's data. One register now samples `hresetn`, and the core end of the register handshake is reset through a request and acknowledge of its own before the next access (specification, section Clocks and resets). Its RTL is `9e98aba` and its flow that of `d7fc8e9`, whose tree stage applies useful skew before its second repair, moves late port registers to a nearer leaf and drives groups of direct sinks through a buffer of their own. Run `full-13`, the release run, is `make signoff THREADS=12` in a fresh clone of `933d73c` with an empty build folder, in one run of 137 minutes: **SIGNOFF PASS** (31 passed; frozen, antenna and levels not applicable), again with `--release`, with every own check passing (`runs/full-13.rst`, `runs/release-1.3.rst`). It reproduced run `full-12`, whose abstracts in `views/` and figures in `runs/signoff.csv` the sign-off command found equal. The commits after `933d73c` change documents and records only.
 
 **Release 1.2** is commit `a5a723b`, run `full-8`, rebuilt by runs `full-9` and `full-10` (`runs/release-1.2.rst`); **1.1** is commit `a0c8396`, run `full-7` (`runs/release-1.1.rst`). A threshold-voltage trial on `full-10`'s final database (`runs/vt-recovery.rst`, `make vt-trial`, a script that runs at commit `8f47f4f` on that database) gave 4.55 mW at unchanged slack; it is in neither release.
 

@@ -50,6 +50,10 @@ in ``make signoff``                         SIGNOFF PASS: 31 passed; not applica
 ``--record``, files of ``933d73c``          SIGNOFF PASS: 30 passed; not applicable: frozen,
                                             antenna, levels, record; ``runs/signoff.csv``
                                             written unchanged
+``make signoff``, fresh clone of            SIGNOFF PASS: 31 passed; not applicable: frozen,
+``cd3827e``, nothing rebuilt                antenna, levels; every own check passed
+``--release``, files of ``cd3827e``         SIGNOFF PASS: 31 passed; not applicable: frozen,
+                                            antenna, levels
 ==========================================  ====================================================
 
 Sign-off figures: setup +6.3 ps at SS, hold +5.0 ps at FF; port skew 24.0 ps on ``clk`` at SS
@@ -67,3 +71,5 @@ slack 158.2 ps (bank 1), both models read back, and no macro access in idle (114
 The macro table, the integration figures, the integration notes' port and bank tables and
 ``runs/routed.png`` were written from this run (``make floorplan-macros integration-figures
 routed-image RUN=full-13 RUN_DIR=build/veb SIGNOFF_DIR=build/signoff-full``).
+
+``.ci/run`` on a clean clone of ``cd3827e`` with an empty HOME: 9 passed, 0 failed.

@@ -23,7 +23,14 @@ in ``make signoff`` of ``full-13``                      SIGNOFF PASS: 31 passed;
 ``--record`` on ``full-13``, files of ``933d73c``       SIGNOFF PASS: 30 passed; not applicable:
                                                         frozen, antenna, levels, record;
                                                         ``runs/signoff.csv`` written unchanged
+``make signoff`` in a fresh clone of ``cd3827e`` on     SIGNOFF PASS: 31 passed; not applicable:
+``full-13``'s build (nothing rebuilt)                   frozen, antenna, levels; every own check
+                                                        passed
+``--release`` on ``full-13``, files of ``cd3827e``      SIGNOFF PASS: 31 passed; not applicable:
+                                                        frozen, antenna, levels
 ======================================================  ==========================================
+
+``.ci/run`` on a clean clone of ``cd3827e`` with an empty HOME: 9 passed, 0 failed.
 
 Release 1.2 against release 1.3
 -------------------------------
